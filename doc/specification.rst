@@ -203,6 +203,8 @@ The requirements give each stream's budget in its data direction, and the return
 
 Every partition port is registered on both sides, so each partition budget is a share of one 8.333 ns cycle between the top's flop and wire and the partition's flop and wire. The partition has one budget per port, which must hold in all four placements, so it is taken from the worst of them. The first budgets give the top 5.0 ns of each cycle, since its wires run up to 1.95 mm, and leave the partition 8.333 - 5.0 - 0.25 = 3.08 ns from its pin to its port register and back. The figures measured at each placement are recorded in the runs records.
 
+The update stream from a partition to the crossbar (``lane_upd_valid`` and ``lane_upd_data``) is the one exception. At the placement farthest from the crossbar it crosses about 1.95 mm of top wire and then the crossbar's destination decode ahead of its input buffers' clock gates, and the first routed pass measured 6.83 ns on the top's side there. Its output budget is therefore 7.0 ns, which leaves the partition 8.333 - 7.0 - 0.25 = 1.08 ns from its output register to the pin; the partition launches the stream straight from that register through one port buffer, about 1.0 ns at slow. Every other partition port keeps 5.0 ns.
+
 Power
 -----
 

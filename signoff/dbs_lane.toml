@@ -25,6 +25,17 @@ output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# the update stream gets a larger share at the top (the specification, Port budgets)
+[[timing.port]]
+name = "lane_upd_valid"
+modes = ["func"]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "lane_upd_data*"
+modes = ["func"]
+output_ns = [0.0, 7.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -5,6 +5,7 @@ if {![info exists clock_period]} {
   set clock_period 8.333
   set input_budget 5.0
   set output_budget 5.0
+  set update_budget 7.0
 }
 
 # core clock
@@ -44,6 +45,14 @@ set_input_delay {*}$outside -max $input_budget $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max $output_budget [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# The update stream to the crossbar runs up to 1.95 mm of top wire and then
+# through the crossbar's destination decode, so the top takes 7.0 ns of its
+# cycle. The partition launches it straight from its output register, which
+# leaves 8.333 - 7.0 - 0.25 = 1.08 ns for the flop and the port buffer.
+set updates [get_ports {lane_upd_valid lane_upd_data[*]}]
+set_output_delay {*}$outside -max $update_budget $updates
+set_output_delay {*}$outside -min 0.0 $updates
 
 # The reset is asserted asynchronously and released through our own
 # synchronizer, so its paths have no hold relation to clk. They are bounded to

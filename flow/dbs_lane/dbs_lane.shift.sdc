@@ -8,5 +8,6 @@ set_case_analysis 1 [get_ports scan_en]
 set clock_period 50.0
 set input_budget 20.0
 set output_budget 20.0
+set update_budget 20.0
 
 source [file join [file dirname [info script]] dbs_lane.sdc]
