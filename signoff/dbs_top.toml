@@ -2,10 +2,16 @@ include = "signoff/dbs_top.limits.toml"
 design = "designs/dbs_top.json"
 patience = 4
 
+# The flow's result folders; a run on another build sets them with -D.
+[vars]
+top = "build/dbs_top/results/ihp-sg13g2/dbs_top/base"
+lane = "build/dbs_lane/results/ihp-sg13g2/dbs_lane/base"
+lane_signoff = "build/signoff/dbs_lane/report.json"
+
 [files]
-synth = "build/dbs_top/results/ihp-sg13g2/dbs_top/base/1_2_yosys.v"
-odb = "build/dbs_top/results/ihp-sg13g2/dbs_top/base/6_final.odb"
-gds = "build/dbs_top/results/ihp-sg13g2/dbs_top/base/6_final.gds"
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,9 +37,10 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x
 
 [[macro]]
 name = "dbs_lane"
-lef = "build/dbs_lane/results/ihp-sg13g2/dbs_lane/base/dbs_lane.lef"
-gds = "build/dbs_lane/results/ihp-sg13g2/dbs_lane/base/6_final.gds"
-lib = { slow = "build/dbs_lane/results/ihp-sg13g2/dbs_lane/base/dbs_lane_slow.lib", typical = "build/dbs_lane/results/ihp-sg13g2/dbs_lane/base/dbs_lane_typ.lib", fast = "build/dbs_lane/results/ihp-sg13g2/dbs_lane/base/dbs_lane_fast.lib" }
+lef = "$lane/dbs_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/dbs_lane_slow.lib", typical = "$lane/dbs_lane_typ.lib", fast = "$lane/dbs_lane_fast.lib" }
+report = "$lane_signoff"
 
 # The top holds over 10,000 cells, so the kit's extra rules are left out as at
 # a release, which keeps the deck run on the 9 mm2 die to about half an hour.
