@@ -22,7 +22,8 @@ XPROP_FILES ?=
 CHECKS_OPENROAD = openroad -exit -no_init -no_splash -threads 4
 CHECKS_STA = sta -exit -no_init -no_splash -threads 4
 
-.PHONY: scan-shift-lane scan-shift-top xprop flat-timing flat-timing-placed
+.PHONY: scan-shift-lane scan-shift-top xprop flat-timing flat-timing-placed \
+  antenna-strict-lane antenna-strict-top antenna-strict-sample
 
 # scan shift through every chain
 scan-shift-lane:
@@ -62,3 +63,27 @@ flat-timing-placed:
 	  $(CHECKS_STA) scripts/flat_timing.tcl || failed=1; \
 	done; \
 	exit $$failed
+
+# Antenna rules on the final GDS, with the diodes counted layer by layer
+ANTENNA_LANE_GDS ?= build/dbs_lane/results/ihp-sg13g2/dbs_lane/base/6_final.gds
+ANTENNA_TOP_GDS ?= build/dbs_top/results/ihp-sg13g2/dbs_top/base/6_final.gds
+
+antenna-strict-lane:
+	bash scripts/antenna_strict.sh --gds $(ANTENNA_LANE_GDS) --top dbs_lane --work $(CHECKS_WORK)/antenna_lane --threads 4
+
+antenna-strict-top:
+	bash scripts/antenna_strict.sh --gds $(ANTENNA_TOP_GDS) --top dbs_top --work $(CHECKS_WORK)/antenna_top --threads 4
+
+# One gate under a 20 um plate must fail and under a 2 um plate must pass.
+antenna-strict-sample:
+	mkdir -p $(CHECKS_WORK)/antenna_sample
+	for plate in 2 20; do \
+	  klayout -b -r scripts/antenna_sample.py -rd out=$(CHECKS_WORK)/antenna_sample/plate$$plate.gds \
+	    -rd plate=$$plate || exit 1; \
+	done
+	bash scripts/antenna_strict.sh --gds $(CHECKS_WORK)/antenna_sample/plate2.gds --top antenna_sample \
+	  --work $(CHECKS_WORK)/antenna_sample/plate2 --threads 1
+	if bash scripts/antenna_strict.sh --gds $(CHECKS_WORK)/antenna_sample/plate20.gds --top antenna_sample \
+	  --work $(CHECKS_WORK)/antenna_sample/plate20 --threads 1; then \
+	  echo "antenna-strict-sample: the 20 um plate passed"; exit 1; \
+	fi

@@ -36,6 +36,9 @@ step cases-current python3 model/gen_cases.py --check tests/cases
 # partition function checks
 step signoff-lane-function signoff run signoff/dbs_lane.toml --only lock,design,bench --out build/signoff/ci_lane -j 2
 
+# stricter antenna check, seen to fail on a plate over one gate
+step antenna-sample make antenna-strict-sample
+
 # four-state reset run of the RTL
 step xprop bash scripts/xprop_reset.sh
 

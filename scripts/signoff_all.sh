@@ -36,6 +36,8 @@ step scan-shift-lane make scan-shift-lane
 step scan-shift-top make scan-shift-top
 step xprop make xprop
 step flat-timing make flat-timing
+step antenna-strict-lane make antenna-strict-lane
+step antenna-strict-top make antenna-strict-top
 
 echo
 for name in "${failures[@]}"; do
