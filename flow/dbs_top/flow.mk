@@ -8,9 +8,12 @@ TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/dbs_top/base
 TOP_LANE_ABSTRACT ?= dbs_lane-abstract
 
 # Placement and repair depend on the thread count, so it is fixed for every run.
+# Eight threads take detailed routing, most of the run, to about half its time
+# on four.
+TOP_THREADS = 8
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/dbs_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=4
-TOP_OPENROAD = openroad -exit -no_init -no_splash -threads 4
+  DESIGN_CONFIG=$(CURDIR)/flow/dbs_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS)
+TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 
 .PHONY: dbs_top-stamps dbs_top-synth dbs_top-floorplan dbs_top-place dbs_top-cts dbs_top-grt \
   dbs_top-route dbs_top-final dbs_top-report dbs_top-picture dbs_top-ci dbs_top-check-floorplan dbs_top-clean
