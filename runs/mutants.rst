@@ -26,3 +26,83 @@ The first ``signoff run signoff/dbs_top.toml --only mutants`` on commit e651b1d 
      - Sensor 1's link is reset while the lane holds no credit for the marker and the next spectrum is already being written. With the mutant the marker and the next word go out as one transfer, the word is lost, and frame 2 shows ``framing[1]`` and 31 wrong beats.
 
 The bench has 12 runs after this change and takes 29 s on the RTL.
+
+Survivors of the partition's draw
+---------------------------------
+
+The partition's sign-off run (``signoff run signoff/dbs_lane.toml``) draws its mutants in ``dbs_lane`` as instance ``dut.u_lane0`` of the top-level testbench. Eight survived, four in each draw, which still meets the bars with 26 of 30 and 16 of 20 caught. We applied each one by hand to a scratch copy of the RTL, in ``u_lane0`` only, and built the bench with the sign-off command's Verilator flags. All twelve runs pass on every one of them. We then compared every top-level output with the real RTL's, cycle by cycle, over the twelve runs and 28 scratch cases: eight random cases with readout stalls of 0 to 90% and source gaps of 0 to 50%, and twenty core resets placed from the spectra through the readout and the scroll.
+
+None of the eight could be killed. Six change no top-level output in any cycle of any case, and the other two change only how many cycles a frame takes. The arguments below show why no run can tell them apart. The bench is unchanged, so it still has twelve runs, which is the most that the sign-off command allows, and takes 29 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Verdict
+     - Scratch comparison
+   * - 11, ``dbs_lane_grid`` line 172, ``update_valid`` stuck at 0 in ``bank_idle``
+     - Timing only, inside the Interface's limit
+     - Outputs identical in every cycle
+   * - 17, ``dbs_bank_queue`` line 205, held value of ``older_q[25]`` (slots 5 and 6) inverted, bank 0
+     - Timing only, issue order
+     - Beats and status identical. Frame 1 of ``hazards`` reads out 3 cycles later
+   * - 18, ``dbs_bank_queue`` line 202, ``same_q[6]`` (slots 0 and 7) stuck at 0, bank 1
+     - Equivalent, slot 7 never filled
+     - Outputs identical in every cycle
+   * - 27, ``dbs_bank`` line 282, ``issue_skip_read`` stuck at 0 in ``port_enable``, bank 1
+     - Equivalent, unused reads
+     - Outputs identical in every cycle
+   * - 95, ``dbs_bank_queue`` line 205, ``enqueue[3]`` stuck at 1 for ``same_q[21]`` (slots 3 and 7), bank 1
+     - Equivalent, slot 7 never filled
+     - Outputs identical in every cycle
+   * - 98, ``dbs_reset_sync`` line 13, ``stage1`` stuck at 1 in the partition's synchronizer
+     - Equivalent at the top
+     - Outputs identical in every cycle
+   * - 100, ``dbs_bank`` line 173, follower term stuck at 0 in ``merge_flush``, bank 0
+     - Timing only, extra write-backs
+     - Beats and status identical. ``saturation`` frames about 18% longer
+   * - 108, ``dbs_bank_clear`` line 75, ``scroll_accept`` stuck at 1 for ``column_length_q``, bank 1
+     - Equivalent
+     - Outputs identical in every cycle
+
+Queue occupancy (17, 18 and 95)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These three touch the queue's pair bits for slots 6 and 7, so they depend on how full a bank's queue can get behind the top's credit loop.
+
+Each bank starts with eight credits at its crossbar output. The credit of an update that issues in cycle c reaches the output's counter in cycle c + 4, and an update sent on it is in bank 0's queue in cycle c + 7 at the earliest (bank 1's, behind one more register, in c + 8). So bank 0's queue holds at most 8 - n updates in cycle t, where n is the number of issues in cycles t - 6 to t - 1 (t - 7 to t - 1 for bank 1). A queue also gains at most one update a cycle.
+
+When the queue holds updates and nothing issues in cycle c, every queued update is held back. An update of word W is held back only if W issued in cycle c - 2 or c - 3 (its read or capture flag), or if a write-back blocks reads in cycle c, which needs an issue in c - 4. It is never held back because W issued in c - 1, since it then follows without a read, and a follower always issues. No readout and no clear runs while a bank holds updates, because the frame sequence drains the banks before the readout and starts no frame before the scroll ends.
+
+From this, any six cycles s to s + 5 in which the queue is never empty contain at least two issues. With none, cycle s + 5 needs one in s + 1 to s + 3. With exactly one, of word W in cycle u, the same condition on s + 5 (or on s + 4 when u = s + 5) puts u in s + 1 to s + 3. Nothing issues in cycle u + 1, so the queue then holds no update of W, which would follow, but only updates of other words, and these are still queued in cycle s + 5. There they can be held back only by an issue of their own word in s + 2 or s + 3, or by a write-back from an issue in s + 1, and the one issue is W's. So one issue is not enough either.
+
+A queue of seven in cycle t would need at most one issue in the six cycles before, and a queue that was empty in one of them can hold at most six by t. So neither bank ever holds seven updates. Slot k takes an update only when slots 0 to k - 1 are all full, so slot 7 never holds one in either bank, while slot 6 of bank 0 can (six queued and one issuing). A probe in the scratch bench agrees. In the twelve runs slot 6 of bank 0 is used only in ``hazards`` and slot 7 never, and 15 million cycles of random traffic into a scratch harness of the crossbar output and the grid, one update a cycle over one to eight words, reached six updates in bank 0 and five in bank 1.
+
+Mutants 18 and 95 change the same-word bit of a pair that includes slot 7 of bank 1. That bit is read only while slot 7 holds an update, so neither can show. Its value even matches the real design's, which writes it from a compare with slot 7, and that compare is 0 while slot 7 is empty.
+
+Mutant 17 makes the age bit of slots 5 and 6 of bank 0 flip in every cycle in which neither slot takes an update. The bit counts only while both slots hold updates, which ``hazards`` reaches. The age matrix still orders every pair one way, so at most one update issues a cycle, and the flags that keep an in-flight word from being read again do not depend on age. Three ready updates can form a loop of ages for one cycle, which then issues nothing, and the next flip breaks the loop. Followers caught in such a cycle lose their turn and read their word again once it is written, as the wait rule asks. What changes is the order in which queued updates issue, which the Specification (Bank and merge) leaves free, and the cycle count. Frame 1 of ``hazards`` takes 301 cycles from frame start to readout instead of 298, with every beat and status word unchanged.
+
+Bank idle (11)
+~~~~~~~~~~~~~~
+
+With the mutant ``frm_bank_idle`` ignores the partition's update port register, so after an update reaches the grid port in cycle c it falls in cycle c + 3 instead of c + 2. That is inside the 7 cycles that the Interface (Partition ports) allows, and the two designs agree again from c + 3 on. The frame controller reads the flag only in its BANKS and SCROLL states. An update on the grid port in cycle c holds the crossbar's empty flag low in cycle c + 1, so the drain's five empty cycles start in c + 2 at the earliest and BANKS starts in c + 8 at the soonest. During SCROLL no update is on its way, since every lane is idle and the crossbar has drained. The controller therefore sees the same value in every cycle in which it looks.
+
+Reset release (98)
+~~~~~~~~~~~~~~~~~~
+
+The partition's reset synchronizer now releases on the first clock edge after ``rst_n`` rises instead of the second. The top's own synchronizer and the staging FIFOs' read sides still release on the second, so partition 0 runs for one cycle while every input from the top holds its reset value, and ``part_id`` is tied. In that cycle the clear sequencers take their first step and every other register keeps its reset value, so partition 0's clear after reset ends one cycle early and its grid-ready flag rises one cycle early. The top takes ``grid_ready`` as the AND of the four partitions' flags and ignores bank idle outside a frame, so no top output changes, and every later input meets the same state as in the real design. At the partition's own ports the release comes one cycle sooner, a latency that neither document gives.
+
+Unused reads (27)
+~~~~~~~~~~~~~~~~~
+
+A follower, which needs no read, now also enables bank 1's SRAM, which reads the follower's word into the capture register. The read happens only in cycles in which the port would otherwise stay idle, so it displaces no write, clear or readout. The capture register feeds the merge of a read-issued update and the readout answer, and each of these loads its own read in the cycle before it uses the register. Only a readout that meets a write-back would answer from an older value, and the frame sequence reads the grid out only with every bank idle and before the scroll. At the partition's ports the mutant could show only in the answer of such a readout, which neither document defines.
+
+Scroll clear (108)
+~~~~~~~~~~~~~~~~~~
+
+``column_length_q`` now loads the changing arc of the current and next origin in every cycle instead of only when a scroll is accepted. It is read only while a clear runs. The clear after reset clears every column whatever its value, since ``column_all_q`` resets to 1. During a scroll clear both origins stay fixed, because no configuration word reaches the partitions between the frame start and the end of the scroll (``cfg_tready`` is 0 then), and the origin moves only once both banks are idle again. So the register holds the real design's value in every cycle in which it is read. The first run's survivor on the same line, with the condition inverted, was equivalent for the same reason.
+
+Extra write-backs (100)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Bank 0 now writes the merge register back in every cycle in which the capture stage holds an update, also when the next update follows on the same word. Each extra write-back stores a partial sum of a word whose final sum is written later and in order, and reads wait for it as for any write-back, so no cell value or flag changes. The cost is port cycles, because a word now takes one write for each merged update instead of the one read and one write that the Specification (Throughput) gives. The bench sees this only in frame length. The ``workload`` run measures 2.756 updates per cycle instead of 2.773, against a target of 2.5. Frame 0 of ``saturation`` takes 1,145 cycles from frame start to readout instead of 967, and frame 0 of ``hotspot`` even gets shorter (2,326 against 2,578). A limit on frame length would need the lane pipeline's depth and the staging FIFO's crossing time, which neither document gives, so it would have to come from the RTL itself. This mutant stays a survivor.
