@@ -124,3 +124,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Finishing
 # The GDS takes the partition's routed layout in place of its abstract.
 export ADDITIONAL_GDS += $(LANE_ABSTRACT_DIR)/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl

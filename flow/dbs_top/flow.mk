@@ -34,6 +34,7 @@ TOP_HOOKS_layout = $(addprefix flow/dbs_top/, outline.tcl scan.tcl macro_place.t
   chains.tcl connect.tcl) $(wildcard flow/common/*.tcl)
 TOP_HOOKS_cts = flow/dbs_top/sram_clock.tcl flow/dbs_top/cts.tcl
 TOP_HOOKS_route = flow/dbs_top/antenna.tcl
+TOP_HOOKS_final = flow/dbs_top/final.tcl
 TOP_RESULTS_synth = *
 TOP_RESULTS_layout = [2-6]_*
 TOP_RESULTS_cts = [4-6]_*
@@ -55,7 +56,7 @@ dbs_top-stamps:
 	      results="$(TOP_RESULTS_layout)";; \
 	    cts) end="$(TOP_SECTION_END_cts)"; hooks="$(TOP_HOOKS_cts)"; results="$(TOP_RESULTS_cts)";; \
 	    route) end="$(TOP_SECTION_END_route)"; hooks="$(TOP_HOOKS_route)"; results="$(TOP_RESULTS_route)";; \
-	    final) end=""; hooks="$$gds"; results="$(TOP_RESULTS_final)";; \
+	    final) end=""; hooks="$(TOP_HOOKS_final) $$gds"; results="$(TOP_RESULTS_final)";; \
 	  esac; \
 	  for file in $$hooks; do [ ! -f $$file ] || cat $$file >> $$inputs; done; \
 	  { cat $$inputs; if [ -n "$$end" ]; then sed "/^# $$end\$$/q" $(TOP_CONFIG); \
