@@ -76,11 +76,12 @@ proc tree_taps {root} {
 set ::delay_masters {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
 
 # Puts a cell of the given master between a net and the given loads of it,
-# at the place given, and returns the cell.
+# at the place given, and returns the cell. The cell and its output net need
+# names of their own, since a netlist can't give one name to both.
 proc insert_delay {net loads master name x y} {
   set block [ord::get_db_block]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach pin $loads {
     $pin disconnect
