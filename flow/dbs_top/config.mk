@@ -104,9 +104,10 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export TOP_SDC = $(SDC_FILE)
 export TOP_LANE_LIBS = $(LANE_ABSTRACT_DIR)/dbs_lane_slow.lib
 
-# Hold is repaired with 50 ps to spare, because 30 ps left nothing at sign-off
-# on this kit.
-export HOLD_SLACK_MARGIN = 0.05
+# Hold is repaired with 100 ps to spare. With 50 ps, sign-off read a scan
+# stitch 30 ps short at the fast corner, 75 ps worse than the flow's own
+# figure after global routing.
+export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 # The partition's abstract carries no antenna figures, so its inputs and the

@@ -51,11 +51,17 @@ set_input_delay {*}$outside 0.0 [get_ports {scan_en scan_mode}]
 # scan ports
 # In functional operation the tester drives no scan_in and reads no scan_out,
 # and the limits give these ports no budget, so their paths through the
-# partitions and the chain ends are only bounded to a core cycle.
+# partitions and the chain ends are only bounded to a core cycle. Hold is
+# timed as in shift, from a zero delay at each chain's own clock, so that the
+# flow repairs the first flop of every chain.
 set_max_delay $core_period -from [get_ports scan_in*]
-# The tester's own shift timing is checked in the shift mode, not here.
-set_false_path -hold -from [get_ports scan_in*]
-# Chain ends are functional flops whose output nobody reads outside shift.
 set_max_delay $core_period -to [get_ports scan_out*]
-# The tester samples scan_out only in shift, which the shift mode checks.
-set_false_path -hold -to [get_ports scan_out*]
+for {set chain 0} {$chain < 24} {incr chain} {
+  if {$chain < 20} {
+    set chain_clock [at_mean_arrival clk]
+  } else {
+    set chain_clock [at_mean_arrival sen[expr {$chain - 20}]_clk]
+  }
+  set_input_delay {*}$chain_clock -min 0.0 [get_ports scan_in[$chain]]
+  set_output_delay {*}$chain_clock -min 0.0 [get_ports scan_out[$chain]]
+}
