@@ -355,6 +355,15 @@ module dbs_top_tb;
 
   assign rst_n = !(core_power_on_reset || event_core_reset[0] || event_core_reset[1] || event_core_reset[2] || event_core_reset[3]);
 
+  // The design's assertions judge nothing before the first reset has acted,
+  // because gate-level runs start every register at random.
+  initial begin
+    $assertoff(0, dut);
+    @(negedge rst_n);
+    @(posedge clk);
+    $asserton(0, dut);
+  end
+
   always @(rst_n) core_reset_time = $realtime;
 
   // sensor links
