@@ -53,8 +53,40 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the flow after placement; the RTL declares the ports and ties the top's own scan outputs low"
 
+# The partitions take the raw core reset and release it through their own
+# synchronizer, which their sign-off run checks.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane*.rst_n"]
+modes = ["func"]
+reason = "raw core reset into each partition, released there by the partition's own reset synchronizer (crossings passed in the partition's sign-off run)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "sen0_rst_n", "sen1_rst_n", "sen2_rst_n", "sen3_rst_n"]
 modes = ["func"]
 reason = "core and link resets, each released through a reset synchronizer in the domain that it resets"
+
+# Staging FIFO pointers and handshakes, each Gray coded or single-bit. Bit 2 of
+# the last-word pointer is its Gray bit too, and synthesis keeps one flop.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo*.u_read.last_read_gray", "u_fifo*.u_read.read_gray", "u_fifo*.u_read.read_open", "u_fifo*.u_write.last_pointer", "u_fifo*.u_write.last_write_gray", "u_fifo*.u_write.write_gray", "u_fifo*.u_write.write_open", "u_fifo*.u_write.write_ready"]
+reason = "staging FIFO: Gray-coded pointers and single-bit open and ready handshakes, each through a two-flop synchronizer in the receiving domain"
+
+# The positions of the last words of the spectra in flight are written with
+# the last-word pointer and read only once its Gray copy shows the entry.
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo*.u_write.last_position"]
+reason = "held entries of the last-word table, read by the core side only for entries that the synchronized last-word pointer shows written"
+
+# In functional operation the partitions' chain inputs come straight from the
+# scan_in ports, which only the tester drives, and only in shift.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan inputs are not driven in functional operation, and the partitions' chains shift only with scan_en high; shift timing is checked in the shift mode"
