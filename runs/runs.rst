@@ -96,3 +96,13 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - not run
      - not recorded
      - c6721a7, top flow hooks uncommitted
+   * - lane-route-3
+     - ``dbs_lane``
+     - sign-off, PASS
+     - +0.079 (func, sign-off, the update port's 7.0 ns budget; internal paths +1.007)
+     - 0
+     - +0.229 slow, +0.043 fast (sign-off)
+     - 0
+     - 0
+     - 418,368
+     - fb4deeb
