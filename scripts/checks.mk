@@ -3,9 +3,9 @@
 CHECKS_WORK ?= $(CURDIR)/build/checks
 PYTHON ?= python3
 
-# Final databases of both levels; the ECO runs name their own.
+# Final databases of both levels, the top after its repair round
 SCAN_LANE_ODB ?= build/dbs_lane/results/ihp-sg13g2/dbs_lane/base/6_final.odb
-SCAN_TOP_ODB ?= build/dbs_top/results/ihp-sg13g2/dbs_top/base/6_final.odb
+SCAN_TOP_ODB ?= build/dbs_top/results/ihp-sg13g2/dbs_top/repair/6_final.odb
 
 # Netlists and parasitics that the sign-off runs of both levels wrote
 FLAT_SIGNOFF_TOP ?= build/signoff/dbs_top
@@ -66,7 +66,7 @@ flat-timing-placed:
 
 # Antenna rules on the final GDS, with the diodes counted layer by layer
 ANTENNA_LANE_GDS ?= build/dbs_lane/results/ihp-sg13g2/dbs_lane/base/6_final.gds
-ANTENNA_TOP_GDS ?= build/dbs_top/results/ihp-sg13g2/dbs_top/base/6_final.gds
+ANTENNA_TOP_GDS ?= build/dbs_top/results/ihp-sg13g2/dbs_top/repair/6_final.gds
 
 antenna-strict-lane:
 	bash scripts/antenna_strict.sh --gds $(ANTENNA_LANE_GDS) --top dbs_lane --work $(CHECKS_WORK)/antenna_lane --threads 4

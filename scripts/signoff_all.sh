@@ -25,8 +25,10 @@ step lane-final make dbs_lane-final
 step lane-abstract make dbs_lane-abstract
 step lane-signoff signoff run signoff/dbs_lane.toml --out build/signoff/dbs_lane -j 8
 
-# top to GDS, then its sign-off run
+# top to GDS, its repair round against the sign-off parasitics, then its
+# sign-off run
 step top-final make dbs_top-final
+step top-repair make dbs_top-repair
 step top-signoff signoff run signoff/dbs_top.toml --out build/signoff/dbs_top -j 8
 
 # own checks

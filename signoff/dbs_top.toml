@@ -2,9 +2,10 @@ include = "signoff/dbs_top.limits.toml"
 design = "designs/dbs_top.json"
 patience = 4
 
-# The flow's result folders; a run on another build sets them with -D.
+# The flow's result folders; a run on another build sets them with -D. The
+# top is signed off after its repair round, the flow variant repair.
 [vars]
-top = "build/dbs_top/results/ihp-sg13g2/dbs_top/base"
+top = "build/dbs_top/results/ihp-sg13g2/dbs_top/repair"
 lane = "build/dbs_lane/results/ihp-sg13g2/dbs_lane/base"
 lane_signoff = "build/signoff/dbs_lane/report.json"
 

@@ -16,7 +16,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 
 .PHONY: dbs_top-stamps dbs_top-synth dbs_top-floorplan dbs_top-place dbs_top-cts dbs_top-grt \
-  dbs_top-route dbs_top-final dbs_top-report dbs_top-picture dbs_top-ci dbs_top-check-floorplan dbs_top-clean
+  dbs_top-route dbs_top-final dbs_top-report dbs_top-repair-parasitics dbs_top-repair dbs_top-picture dbs_top-ci \
+  dbs_top-check-floorplan dbs_top-clean
 
 # Content stamps
 # ORFS judges its inputs by date and misses hooks and settings. Each stage has a
@@ -104,6 +105,21 @@ dbs_top-final: $(TOP_LANE_ABSTRACT) dbs_top-stamps
 # reports/.../dbs_top_final.rpt
 dbs_top-report: dbs_top-final
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dbs_top/report.tcl RUN_LOG_NAME_STEM=final_report TOP_REPORT_STAGE=final
+
+# Repair round on the routed top (repair.tcl) against the parasitics that
+# sign-off extracts from it, then the final report and GDS of the result as
+# the flow variant repair. The round always runs again when asked for.
+TOP_REPAIR_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/dbs_top/repair
+TOP_REPAIR_PARASITICS ?= build/signoff/dbs_top_base/parasitics
+
+dbs_top-repair-parasitics: dbs_top-final
+	signoff run signoff/dbs_top.toml -D top=$(TOP_RESULTS) --only parasitics --out $(dir $(TOP_REPAIR_PARASITICS)) -j 4
+
+dbs_top-repair: dbs_top-repair-parasitics
+	TOP_REPAIR_START=$(TOP_RESULTS)/6_final.odb TOP_REPAIR_RESULTS=$(TOP_REPAIR_RESULTS) \
+	  TOP_REPAIR_PARASITICS=$(abspath $(TOP_REPAIR_PARASITICS)) \
+	  $(TOP_ORFS) FLOW_VARIANT=repair run RUN_SCRIPT=$(CURDIR)/flow/dbs_top/repair.tcl RUN_LOG_NAME_STEM=repair
+	$(TOP_ORFS) FLOW_VARIANT=repair do-6_report do-gds
 
 # Layout picture of the routed top for the records
 dbs_top-picture: dbs_top-final

@@ -1,0 +1,207 @@
+# Repair round on the routed top against the sign-off parasitics
+#
+# Reads the final database of the base run and the parasitics that sign-off
+# extracted from it at each corner, repairs slew, capacitance, clock fanout and
+# hold, routes what changed and writes 6_1_fill of this variant.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set start $::env(TOP_REPAIR_START)
+set ::env(RESULTS_DIR) [file dirname $start]
+load_design [file tail $start] 6_final.sdc
+set results $::env(TOP_REPAIR_RESULTS)
+file mkdir $results
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+proc read_signoff_parasitics {} {
+  foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    set spef $::env(TOP_REPAIR_PARASITICS)/$name.spef
+    if {![file readable $spef]} {
+      error "no sign-off parasitics $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+read_signoff_parasitics
+
+proc report_state {label} {
+  puts "repair: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_state "before repair"
+
+# Cells as they stand, to find what the repair changed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Clock fanout
+# The tree builder can leave a root driving more sinks than the Liberty's
+# fanout limit of 8. Its loads are split by position among new buffers of the
+# root's own master, one level for all of them, so the branch stays balanced.
+set added_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getIoType] eq "OUTPUT"} {
+      set driver $pin
+    } else {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] <= 8 || $driver eq ""} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+  }}} $loads]
+  set groups [expr {int(ceil([llength $sorted] / 8.0))}]
+  set size [expr {int(ceil([llength $sorted] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set name "[$net getName]_split_$group"
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach pin $members {
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $pin disconnect
+      $pin connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr added_buffers
+  }
+  puts "repair: [$net getName] drove [llength $loads] sinks, split over $groups buffers"
+}
+# Clock sinks with a slow edge
+# The tree builder hung a few flops straight on a high branch, half a
+# millimetre from its buffer, and their clock slew broke the 150 ps limit at
+# the typical corner. Every flop whose clock slew is over 150 ps at slow here
+# gets a leaf buffer beside it, shared with the others of its net.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_16]
+set slow_sinks {}
+foreach clock_pin [all_registers -clock_pins] {
+  if {[get_property $clock_pin slew_max] > 0.150} {
+    set pin [sta::sta_to_db_pin $clock_pin]
+    dict lappend slow_sinks [[$pin getNet] getName] $pin
+  }
+}
+dict for {net_name far} $slow_sinks {
+  set net [$block findNet $net_name]
+  set name "${net_name}_far"
+  set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach pin $far {
+    lassign [$pin getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $pin disconnect
+    $pin connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  incr added_buffers
+  puts "repair: [llength $far] flops on $net_name with a clock slew over 150 ps, given a leaf buffer"
+}
+puts "repair: $added_buffers clock buffers added"
+
+# Slew, capacitance and hold
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.05
+
+# Only new and resized cells move in legalization.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+source $::env(TOP_FLOW_DIR)/connect.tcl
+
+# Every net on a new, resized or moved cell is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location orient
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+      continue
+    }
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "repair: [llength $changed] cells new or resized, [dict size $touched] nets to route"
+global_route -end_incremental
+
+# Detailed routing with the flow's own settings, then its antenna rounds
+set route_args [list -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  source $::env(TOP_FLOW_DIR)/connect.tcl
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+source $::env(TOP_FLOW_DIR)/connect.tcl
+
+# What the round left is judged by sign-off on new parasitics. Estimates from
+# the incremental guides read far worse than the layout and are not reported.
+write_db $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
