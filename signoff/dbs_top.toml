@@ -3,14 +3,16 @@ design = "designs/dbs_top.json"
 patience = 4
 
 # The flow's result folders; a run on another build sets them with -D. The
-# top is signed off after its repair round, the flow variant repair.
+# top is signed off after its repair rounds (the flow variant repair), and
+# its synthesized netlist stays in the base run's folder.
 [vars]
 top = "build/dbs_top/results/ihp-sg13g2/dbs_top/repair"
+netlist = "build/dbs_top/results/ihp-sg13g2/dbs_top/base"
 lane = "build/dbs_lane/results/ihp-sg13g2/dbs_lane/base"
 lane_signoff = "build/signoff/dbs_lane/report.json"
 
 [files]
-synth = "$top/1_2_yosys.v"
+synth = "$netlist/1_2_yosys.v"
 odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 

@@ -16,7 +16,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 
 .PHONY: dbs_top-stamps dbs_top-synth dbs_top-floorplan dbs_top-place dbs_top-cts dbs_top-grt \
-  dbs_top-route dbs_top-final dbs_top-report dbs_top-repair-parasitics dbs_top-repair dbs_top-picture dbs_top-ci \
+  dbs_top-route dbs_top-final dbs_top-report dbs_top-repair dbs_top-picture dbs_top-ci \
   dbs_top-check-floorplan dbs_top-clean
 
 # Content stamps
@@ -106,20 +106,26 @@ dbs_top-final: $(TOP_LANE_ABSTRACT) dbs_top-stamps
 dbs_top-report: dbs_top-final
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dbs_top/report.tcl RUN_LOG_NAME_STEM=final_report TOP_REPORT_STAGE=final
 
-# Repair round on the routed top (repair.tcl) against the parasitics that
-# sign-off extracts from it, then the final report and GDS of the result as
-# the flow variant repair. The round always runs again when asked for.
-TOP_REPAIR_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/dbs_top/repair
-TOP_REPAIR_PARASITICS ?= build/signoff/dbs_top_base/parasitics
+# Two repair rounds on the routed top (repair.tcl), each against the
+# parasitics that sign-off extracts from its start, then the final report and
+# GDS as the flow variant repair. The first round's new nets are sized on
+# wire-load estimates, so the second one finishes what they left. The rounds
+# always run again when asked for.
+TOP_REPAIR_ROUNDS = $(TOP_WORK)/results/ihp-sg13g2/dbs_top
+TOP_REPAIR_SIGNOFF = build/signoff
 
-dbs_top-repair-parasitics: dbs_top-final
-	signoff run signoff/dbs_top.toml -D top=$(TOP_RESULTS) --only parasitics --out $(dir $(TOP_REPAIR_PARASITICS)) -j 4
+define top_repair_round
+	signoff run signoff/dbs_top.toml -D top=$(1) --only parasitics --out $(TOP_REPAIR_SIGNOFF)/dbs_top_$(3) -j 4
+	TOP_REPAIR_START=$(1)/6_final.odb TOP_REPAIR_RESULTS=$(TOP_REPAIR_ROUNDS)/$(2) \
+	  TOP_REPAIR_PARASITICS=$(CURDIR)/$(TOP_REPAIR_SIGNOFF)/dbs_top_$(3)/parasitics \
+	  $(TOP_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/dbs_top/repair.tcl RUN_LOG_NAME_STEM=repair
+	$(TOP_ORFS) FLOW_VARIANT=$(2) do-6_report
+endef
 
-dbs_top-repair: dbs_top-repair-parasitics
-	TOP_REPAIR_START=$(TOP_RESULTS)/6_final.odb TOP_REPAIR_RESULTS=$(TOP_REPAIR_RESULTS) \
-	  TOP_REPAIR_PARASITICS=$(abspath $(TOP_REPAIR_PARASITICS)) \
-	  $(TOP_ORFS) FLOW_VARIANT=repair run RUN_SCRIPT=$(CURDIR)/flow/dbs_top/repair.tcl RUN_LOG_NAME_STEM=repair
-	$(TOP_ORFS) FLOW_VARIANT=repair do-6_report do-gds
+dbs_top-repair: dbs_top-final
+	$(call top_repair_round,$(TOP_RESULTS),repair1,base)
+	$(call top_repair_round,$(TOP_REPAIR_ROUNDS)/repair1,repair,repair1)
+	$(TOP_ORFS) FLOW_VARIANT=repair do-gds
 
 # Layout picture of the routed top for the records
 dbs_top-picture: dbs_top-final
