@@ -8,7 +8,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 
 set start $::env(TOP_REPAIR_START)
 set ::env(RESULTS_DIR) [file dirname $start]
-load_design [file tail $start] 6_final.sdc
+load_design [file tail $start] 6_1_fill.sdc
 set results $::env(TOP_REPAIR_RESULTS)
 file mkdir $results
 set block [ord::get_db_block]
@@ -133,7 +133,8 @@ puts "repair: $added_buffers clock buffers added"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.05
 
-# Only new and resized cells move in legalization.
+# Only new and resized cells move in legalization. A buffer that the resizer
+# puts over a partition can be far from a free site, hence the wide window.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -143,7 +144,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+detailed_placement -max_displacement {5000 1000}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
