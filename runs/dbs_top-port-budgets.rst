@@ -262,4 +262,55 @@ An OpenSTA session on the partition's sign-off netlist and its slow parasitics (
     0.365    3.002 ^ output1670/X (sg13g2_buf_1)
     2.161   slack (MET)
 
-So the budget can move without an RTL change: an output budget of 7.0 ns on ``lane_upd_*`` leaves the partition 0.16 ns and gives the top the 6.83 ns that ``u_lane0`` needs, with 0.17 ns to spare at the global-route estimate. It changes the partition's SDC and so its whole run and views, which would have restarted the top's routing then in progress, so it waits for the next partition run and stays in the list of open items.
+So the budget can move without an RTL change: an output budget of 7.0 ns on ``lane_upd_*`` leaves the partition 0.16 ns and gives the top the 6.83 ns that ``u_lane0`` needs, with 0.17 ns to spare at the global-route estimate. It changed the partition's SDC and so its whole run and views, so it waited for the next partition run.
+
+Routed result
+-------------
+
+The output budget of ``lane_upd_valid`` and ``lane_upd_data`` is now 7.0 ns in the partition's SDC (shift 20.0 ns), and run lane-route-3 met it with 0.079 ns to spare at sign-off. The routed top on those views (top-route-8, the committed flow, before its repair rounds) gives at slow, from the flow's extracted parasitics (``make dbs_top-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Dir
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+     - Worst
+     - Budget
+   * - ``lane_upd_data``
+     - out
+     - 5.982
+     - 6.597
+     - 5.995
+     - 3.376
+     - 6.597 (``u_lane1``)
+     - 7.0, met
+   * - ``lane_upd_valid``
+     - out
+     - 4.682
+     - 4.820
+     - 4.570
+     - 3.179
+     - 4.820 (``u_lane1``)
+     - 7.0, met
+   * - ``sts_flags``
+     - out
+     - 2.782
+     - 1.964
+     - 1.851
+     - 1.633
+     - 2.782 (``u_lane0``)
+     - 5.0, met
+   * - ``grid_upd_valid``
+     - in
+     - 2.410
+     - 1.567
+     - 1.892
+     - 1.324
+     - 2.410 (``u_lane0``)
+     - 5.0, met
+
+Every other group is at most 2.289 ns (``frm_cmd`` at ``u_lane2``) against 5.0. The clock reaches the partitions' ``clk`` pins at 1.646, 1.849, 1.676 and 1.946 ns and the top's 4,541 registers from 3.855 to 4.407 ns (mean 4.144 ns), so with the insertion delay of the partition views the partitions' flops sit near the top's mean. Every budget is met on the routed top, and the item is closed.

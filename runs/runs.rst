@@ -106,3 +106,63 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0
      - 418,368
      - fb4deeb
+   * - top-route-5
+     - ``dbs_top``
+     - detailed route, stopped for the delay cell's net name, which reruns the clock tree stage
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - 6b601a9
+   * - top-route-6
+     - ``dbs_top``
+     - placement, stopped for the scan ports' hold constraint, which reruns synthesis
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not run
+     - not recorded
+     - e1593fd
+   * - top-route-7
+     - ``dbs_top``
+     - sign-off, FAIL (slack, electrical, clocks, sdc)
+     - +0.538 (func, sign-off)
+     - 0
+     - -0.039 slow, -0.042 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC clean)
+     - 596,375
+     - 00c21db
+   * - top-repair-1
+     - ``dbs_top``
+     - sign-off, FAIL (electrical; size, equiv and gatesim errored for a missing netlist)
+     - +0.543 (func, sign-off)
+     - 0
+     - +0.136 slow, +0.040 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC clean)
+     - 598,171
+     - 782d8cd, on top-route-7
+   * - lane-route-3 rebuilt
+     - ``dbs_lane``
+     - sign-off, PASS (its record check within 2% of lane-route-3's figures)
+     - +0.079 (func, sign-off)
+     - 0
+     - +0.229 slow, +0.043 fast (sign-off)
+     - 0
+     - 0
+     - 418,370
+     - a86b403, a clean build on another machine
+   * - top-route-8
+     - ``dbs_top``
+     - GDS; the same stage figures as top-route-7 (7,956 router violations after the first pass, 980 hold buffers)
+     - +0.627 (func, flow's report at slow)
+     - 0
+     - -0.065 slow, -0.047 fast (flow's report)
+     - 0
+     - 0 router violations
+     - not recorded
+     - a86b403, a clean build on the lane-route-3 rebuild

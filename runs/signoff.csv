@@ -13,3 +13,17 @@ dbs_lane,setup_slack_ns,0.078649
 dbs_lane,synth_cells,21837
 dbs_lane,timed_endpoints,16245
 dbs_lane,wire_length_um,1.09118e+06
+dbs_top,bench_updates_per_cycle,2.773
+dbs_top,cell_area_um2,598342
+dbs_top,core_area_um2,1.16331e+07
+dbs_top,die_area_um2,1.17859e+07
+dbs_top,excepted_endpoints,5313
+dbs_top,exceptions,12
+dbs_top,hold_slack_ns,0.05321
+dbs_top,max_delays_ns,58.333
+dbs_top,period_ns,8.333
+dbs_top,power_mw,133.991
+dbs_top,setup_slack_ns,0.542007
+dbs_top,synth_cells,16569
+dbs_top,timed_endpoints,26852
+dbs_top,wire_length_um,2.95311e+06

@@ -223,6 +223,47 @@ foreach lane $lanes {
 close $report_file
 puts "paths in $report"
 
+# Clock insertion delay of clk across both levels: the latest arrival at the
+# clock pin of every flop and clock gate, grouped by level and partition. The
+# SRAMs sit on early branches by design and are counted apart.
+proc summary {values} {
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+}
+set groups [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set name [get_full_name $pin]
+  set cell [get_cells -of_objects $pin]
+  set level top
+  foreach lane $lanes {
+    if {[string match $lane/* $name]} {
+      set level $lane
+    }
+  }
+  if {[string match RM_* [get_property $cell ref_name]]} {
+    append level " SRAM"
+  }
+  dict lappend groups $level [get_property $pin arrival_max_rise]
+}
+if {![dict exists $groups top] || [llength [dict keys $groups]] < [llength $lanes] + 1} {
+  stop "clk reaches too few groups of registers: [dict keys $groups]"
+}
+puts [format "%-14s %7s %8s %8s %8s" "clk arrivals" count "min ns" "max ns" "mean ns"]
+set flops {}
+set means {}
+foreach level [lsort [dict keys $groups]] {
+  set values [dict get $groups $level]
+  lassign [summary $values] low high mean
+  puts [format "%-14s %7d %8.3f %8.3f %8.3f" $level [llength $values] $low $high $mean]
+  if {![string match "* SRAM" $level]} {
+    lappend flops {*}$values
+    lappend means $mean
+  }
+}
+lassign [summary $flops] low high mean
+puts [format "clk across levels: flops and clock gates from %.3f to %.3f ns (spread %.3f ns), group means within %.3f ns" \
+  $low $high [expr {$high - $low}] [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+
 set failed 0
 dict for {check slack} $worst {
   if {$slack < 0} {
