@@ -27,3 +27,28 @@ The four-state run does not judge ``scan_out`` in functional mode, because there
 The scan shift check first used a pattern that repeats every 128 bits. On the top's 24 chains, whose lengths range from 146 to 1,136 flops, a short chain then matched at its length and again 128 cycles later, and the check, which wants exactly one match, failed although every chain shifted correctly. The pattern is now pseudo-random with another seed per chain, and a match needs at least 32 bits of overlap.
 
 Not run yet: flat timing across both levels (it needs the routed top) and the scan shift through the top's 24 chains on the final top database.
+
+Own checks on the final databases of both levels
+================================================
+
+Run on an empty build folder at commit a86b403: the partition of the lane-route-3 rebuild and the top after its second repair round (top-repair-2). The figures and excerpts are in the top's sign-off record (section: Own checks on these databases).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift-lane``
+     - SCAN SHIFT PASS, 4 chains, 809 shift cycles, 14 s
+   * - ``make scan-shift-top``
+     - SCAN SHIFT PASS, 24 chains over both netlists, 1,200 shift cycles, 138 s
+   * - ``make xprop``
+     - XPROP PASS, 10,548 core edges and 35,148 link edges, no unknown sample
+   * - ``make flat-timing``
+     - FLAT TIMING FAIL: setup +0.711 ns at slow, hold -0.078 ns at slow and -0.055 ns at fast at the top's input port ``cfg_tlast``; listed as open
+   * - Floorplan checks on the final databases
+     - all targets met at both levels
+   * - ``make antenna-strict-lane``, ``make antenna-strict-top``
+     - ANTENNA STRICT FAIL at both levels (one gate at 241 in the partition, 26 markers at the top); listed as open
+
+The clock arrival table that ``flat_timing.tcl`` prints is a report with no limit of its own; it stops the run only when the clock reaches fewer groups of registers than the top and its four partitions, and that stop has not been seen on a bad input.

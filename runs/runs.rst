@@ -166,3 +166,13 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0 router violations
      - not recorded
      - a86b403, a clean build on the lane-route-3 rebuild
+   * - top-repair-2
+     - ``dbs_top``
+     - sign-off, FAIL (electrical: 2 slew and 6 capacitance pins)
+     - +0.542 (func, sign-off)
+     - 0
+     - +0.053 (sign-off, worst corner)
+     - 0
+     - 0 (sign-off DRC clean)
+     - 598,340
+     - a86b403, on top-route-8
