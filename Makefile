@@ -45,6 +45,7 @@ ci:
 
 include model/murphi/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # Both levels from a clean checkout to GDS, every sign-off check, and the
 # project's own checks. It takes hours and runs outside CI.
