@@ -177,7 +177,7 @@ dbs_top-repair: dbs_top-final
 	rm -rf $(TOP_REPAIR_ROUNDS)/repair; mkdir -p $(TOP_REPAIR_ROUNDS)/repair; \
 	cp $$start/6_1_fill.odb $$start/6_1_fill.sdc $(TOP_REPAIR_ROUNDS)/repair/; \
 	$(TOP_ORFS) FLOW_VARIANT=repair do-6_report do-gds || exit 1; \
-	echo "dbs_top: repair variant from $$source after $$round rounds"; \
+	echo "dbs_top: repair variant from $$source after $$((converged ? round : round - 1)) rounds"; \
 	[ $$converged -eq 1 ] || { echo "dbs_top: the last repair round still found misses"; exit 1; }
 
 # Layout picture of the routed top for the records

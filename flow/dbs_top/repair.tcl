@@ -33,6 +33,59 @@ proc report_state {label} {
 }
 report_state "before repair"
 
+# Drivers over their limit on the sign-off parasitics
+# The resizer below sizes on wire-load models (EST-0027) and passed over the
+# nets that extraction puts over their capacitance or slew limit, so these
+# drivers are listed here, from the report on the parasitics just read, and
+# mended further down. A line of the report that names no pin stops the round.
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_slew -violators
+set violations [sta::redirect_string_end]
+proc find_pin {block name} {
+  set slash [string last / $name]
+  if {$slash < 0} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+    }
+    return [list bterm $bterm]
+  }
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return [list iterm NULL]
+  }
+  return [list iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]]
+}
+set overloaded {}
+foreach line [split $violations "\n"] {
+  if {![string match "*(VIOLATED)*" $line]} {
+    continue
+  }
+  set name [lindex $line 0]
+  lassign [find_pin $block $name] kind object
+  if {$object eq "NULL"} {
+    error "repair: no pin $name in the database (report line: $line)"
+  }
+  set net [$object getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getIoType] eq "OUTPUT"} {
+      set driver $pin
+    }
+  }
+  if {$driver ne ""} {
+    dict set overloaded [$net getName] $driver
+  }
+}
+puts "repair: [dict size $overloaded] signal drivers over a capacitance or slew limit on the sign-off parasitics"
+
 # A round that finds nothing to repair writes no database, and the run that it
 # started from is the result.
 set crowded 0
@@ -164,9 +217,38 @@ dict for {net_name far} $slow_sinks {
 }
 puts "repair: $added_buffers clock buffers added"
 
+# Each listed driver takes the next drive strength of its own cell, which
+# doubles its capacitance limit (sg13g2_sdfrbp_1 to _2: 300 to 600 fF), or,
+# for a partition pin or a cell without a stronger twin, a buffer beside it
+# that takes all of its loads.
+set upsized 0
+set buffered 0
+dict for {net_name driver} $overloaded {
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set stronger NULL
+  if {![$master isBlock] && [regexp {^(.*)_([0-9]+)$} [$master getName] -> family strength]} {
+    set stronger [[ord::get_db] findMaster ${family}_[expr {$strength * 2}]]
+  }
+  if {$stronger ne "NULL" && [$inst swapMaster $stronger]} {
+    incr upsized
+    puts "repair: [$inst getName] [$master getName] to [$stronger getName] for $net_name"
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr buffered
+  puts "repair: buffer after [$inst getName]/[[$driver getMTerm] getName] for $net_name"
+}
+puts "repair: $upsized drivers upsized, $buffered buffered"
+
 # Slew, capacitance and hold
+# Flat timing across both levels read a top scan stitch at fast 51 ps worse
+# than the top's own sign-off did, so hold is repaired with 80 ps in hand.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.08
 
 # Only new and resized cells move in legalization. A buffer that the resizer
 # puts over a partition can be far from a free site, hence the wide window.
@@ -231,6 +313,18 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   source $::env(TOP_FLOW_DIR)/connect.tcl
   detailed_route {*}$route_args
   incr rounds
+}
+
+# The stricter antenna deck found two hold buffers at a partition's bin inputs
+# at a ratio of 202 that the router's own check passes, so the router is given
+# 10% in hand and routes again where that adds diodes.
+set diodes_before [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+repair_antennas -ratio_margin 10
+set diodes_added [expr {[llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]] - $diodes_before}]
+puts "repair: $diodes_added diodes added with a 10% antenna margin"
+if {$diodes_added > 0} {
+  source $::env(TOP_FLOW_DIR)/connect.tcl
+  detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
 
