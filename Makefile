@@ -38,6 +38,7 @@ mutants:
 
 include flow/dbs_lane/flow.mk
 include flow/dbs_top/flow.mk
+include flow/dbs_lane_eco/flow.mk
 
 # everything that CI runs; the last line counts the steps
 ci:
@@ -46,6 +47,8 @@ ci:
 include model/murphi/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include flow/dbs_top_eco/flow.mk
+include flow/handoff/handoff.mk
 
 # Both levels from a clean checkout to GDS, every sign-off check, and the
 # project's own checks. It takes hours and runs outside CI.

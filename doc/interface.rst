@@ -148,7 +148,7 @@ A packet is a header word followed by its payload words, with ``cfg_tlast`` on i
      -
      - 2
      - [15:0]
-     - Reserved, written as 0 and ignored by the current design
+     - Increment ceiling ``ceiling``, unsigned, 0 for none (ignored by the frozen partition)
    * - 5 frame start
      - 1
      - 1
@@ -177,7 +177,25 @@ A bin that passes every step becomes an update of grid cell (x, y) = (cx mod 128
 Grid
 ----
 
-The grid is a torus. Cell (x, y) holds world cell (ox + ((x - ox) mod 128), oy + ((y - oy) mod 128)). Each cell is a 16-bit unsigned count. An update adds its increment and saturates at 65535, so a cell ends a frame at min(65535, its start value + the sum of its increments). Updates may be applied in any order, since this result does not depend on it. Two updates to one cell, or to one 64-bit word, in any cycles, give that same result.
+The grid is a torus. Cell (x, y) holds world cell (ox + ((x - ox) mod 128), oy + ((y - oy) mod 128)). Each cell is a 16-bit unsigned count.
+
+An update's increment m is first clamped to the ceiling C of the grid settings. The increment added is m' = m if C = 0, and min(m, C) otherwise. The cell then adds m' and saturates at 65535, so a cell ends a frame at min(65535, its start value + the sum of its clamped increments). Updates may be applied in any order, since this result does not depend on it. Two updates to one cell, or to one 64-bit word, in any cycles, give that same result.
+
+.. list-table:: Grid register
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Written by
+     - Reset
+   * - ``ceiling``
+     - 16
+     - Grid settings packet, payload word 2, bits [15:0]
+     - 0
+
+A new ceiling takes effect by the same rule as the packet's next origin, before the next frame starts, and holds for the whole of that frame. It is one value for the whole grid, since every partition decodes the same grid settings packets. The clamp alone never raises ``saturated``. The flag is raised when a clamped increment still carries the cell past 65535.
+
+For example, take C = 1000 and a cell at 64,000 when the frame starts. An update of 300 is added whole, giving 64,300. An update of 2,500 is clamped to 1,000, giving 65,300. A second update of 2,500 is clamped to 1,000 too, and 66,300 saturates, so the cell holds 65535 and ``saturated`` is raised. Had the sum come to exactly 65535, the flag would stay low.
 
 .. list-table:: Cell ownership
    :header-rows: 1
@@ -239,7 +257,7 @@ Safety status
    * - 10
      - ``saturated``
      - frame
-     - An update was clamped at 65535
+     - An update, after the ceiling, carried its cell past 65535
    * - 11
      - ``link_down``
      - live

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Both levels from a clean checkout to GDS, every sign-off check, and the
-# project's own checks. Keeps going after a failure and ends with a count.
+# Every level from a clean checkout to GDS, the accumulator change included,
+# every sign-off check, the project's own checks and the release bars.
+# Keeps going after a failure and ends with a count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,6 +43,14 @@ top=$!
   step update-latency bash scripts/update_latency.sh
   step merge-slack make merge-slack
   step antenna-strict-lane make antenna-strict-lane
+
+  # the accumulator change on the frozen partition just built
+  step eco-lane-views make dbs_lane_eco-views
+  step eco-lane-signoff signoff run signoff/dbs_lane_eco.toml --record --out build/signoff/dbs_lane_eco -j 4
+  step eco-frozen make eco-frozen
+  step eco-merge-slack make eco-merge-slack
+  step scan-shift-lane-eco make scan-shift-lane-eco
+  step xprop-eco make xprop-eco
 } > "$results/lane.log" 2>&1 &
 lane=$!
 wait $top $lane
@@ -53,6 +62,21 @@ step scan-shift-top make scan-shift-top
 step flat-timing make flat-timing
 step flat-timing-sample make flat-timing-sample
 step antenna-strict-top make antenna-strict-top
+
+# the top with the changed partition
+step top-eco make dbs_top_eco
+step top-eco-signoff signoff run signoff/dbs_top_eco.toml --record --out build/signoff/dbs_top_eco -j 8
+step scan-shift-top-eco make scan-shift-top-eco
+step flat-timing-eco make flat-timing-eco
+step antenna-strict-top-eco make antenna-strict-top-eco
+
+# the release bars on every level, two at a time
+for pair in "dbs_lane dbs_top" "dbs_lane_eco dbs_top_eco"; do
+  for level in $pair; do
+    step release-$level signoff run signoff/$level.toml --release --out build/signoff/release_$level -j 6 &
+  done
+  wait
+done
 
 echo
 passed=0
