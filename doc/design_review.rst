@@ -46,12 +46,12 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - The clamp's ceiling sat in the per-lane settings, but a bank merges updates from all four lanes and cannot tell which lane sent one.
      - High
      - One grid-wide ceiling in the reserved field of the grid settings, which every partition decodes.
-     - ``config`` (a nonzero reserved field changes nothing in the frozen design); the change's own run with a nonzero ceiling comes with the accumulator change
+     - ``config`` (a nonzero reserved field changes nothing in the frozen design); ``ceiling`` on the changed design (updates from all four lanes into one bank under a nonzero ceiling)
    * - R8
      - The frozen netlist holds no register for the reserved field, so the change must add 16 flops per partition, which would sit on no scan chain.
      - Medium
      - The change adds the register, its decode and the clamp, and stitches the new flops into a chain. The frozen partition keeps room beside the merge logic and 1.5 ns of merge-stage slack.
-     - Later runs: the scan shift simulation and the changed partition's sign-off run, with the outline and pin check, come with the accumulator change
+     - The scan shift simulation of the changed partition and top, the changed partition's sign-off run, and its frozen check of outline, pins and pin order (``make eco-frozen``)
    * - R9
      - The plan's top-level wire lengths did not add up (P0 and P2 are at least 3.1 mm apart), and P0 is not the worst placement for every port.
      - Medium

@@ -36,6 +36,16 @@ step cases-current python3 model/gen_cases.py --check tests/cases
 # partition function checks
 step signoff-lane-function signoff run signoff/dbs_lane.toml --only lock,design,bench --out build/signoff/ci_lane -j 2
 
+# the accumulator change: patched copy, then the function checks of both
+# changed levels, the top's beside the flow steps
+step eco-sources make eco-sources
+step eco-model-tests python3 build/eco/src/model/test_model.py
+step eco-cases-current python3 build/eco/src/model/gen_cases.py --check build/eco/src/tests/cases
+signoff run signoff/dbs_top_eco.toml --only lock,design,bench --out build/signoff/ci_top_eco -j 2 \
+  > build/ci/signoff_top_eco_function.log 2>&1 &
+top_eco_function=$!
+step signoff-lane-eco-function signoff run signoff/dbs_lane_eco.toml --only lock,design,bench --out build/signoff/ci_lane_eco -j 2
+
 # stricter antenna check, seen to fail on a plate over one gate
 step antenna-sample make antenna-strict-sample
 
@@ -64,6 +74,17 @@ else
   echo "=== signoff-top-function: FAIL"
 fi
 cat build/ci/signoff_top_function.log
+
+echo "=== signoff-top-eco-function (waiting)"
+if wait "$top_eco_function"; then
+  passed=$((passed + 1))
+  echo "=== signoff-top-eco-function: pass"
+else
+  failed=$((failed + 1))
+  failures+=("signoff-top-eco-function")
+  echo "=== signoff-top-eco-function: FAIL"
+fi
+cat build/ci/signoff_top_eco_function.log
 
 echo
 for name in "${failures[@]}"; do
