@@ -109,9 +109,44 @@ foreach clock_pin [all_registers -clock_pins] {
     incr slow_edges
   }
 }
+# Gates near the antenna limit
+# The stricter antenna deck adds the Metal1 and upper-layer areas into a
+# gate's ratio, and found two hold buffers at a partition's bin inputs at 202
+# against 200 that the router's check reads at 194 on Metal2 alone. Every gate
+# within 10% of a cumulative limit, on the wires as they stand, gets a diode
+# beside it. A line of the ratio report that names no known pin stops the round.
+set ratio_report $results/antenna_ratios.rpt
+check_antennas -verbose -report_file $ratio_report
+set report [open $ratio_report]
+set near_limit {}
+set pin ""
+set ratio ""
+while {[gets $report line] >= 0} {
+  if {[regexp {^\s*Pin:\s+(\S+)\s+\(} $line -> pin]} {
+    continue
+  }
+  if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    continue
+  }
+  if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
+    if {$required > 0 && $ratio ne "" && $ratio > 0.9 * $required} {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "repair: antenna report names $pin, which is not in the database"
+      }
+      if {[[$inst getMaster] getType] eq "CORE" && ![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+        dict set near_limit $pin [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      }
+    }
+  }
+}
+close $report
+puts "repair: [dict size $near_limit] gates within 10% of an antenna limit"
+
 set found [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
   fanout [sta::max_fanout_violation_count] "clock fanout" $crowded "clock slew" $slow_edges \
-  "hold endpoints" [sta::endpoint_violation_count min] "setup endpoints" [sta::endpoint_violation_count max]]
+  "gates near the antenna limit" [dict size $near_limit] "hold endpoints" [sta::endpoint_violation_count min] "setup endpoints" [sta::endpoint_violation_count max]]
 puts "repair: found [join [lmap {label count} $found {format "%d %s" $count $label}] {, }]"
 if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
   set marker [open $results/clean w]
@@ -244,6 +279,18 @@ dict for {net_name driver} $overloaded {
 }
 puts "repair: $upsized drivers upsized, $buffered buffered"
 
+# A diode beside each gate near the antenna limit
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set index 0
+dict for {name pin} $near_limit {
+  set diode [odb::dbInst_create $block $diode_master [file tail $results]_antenna_margin_$index]
+  [$diode findITerm A] connect [$pin getNet]
+  $diode setLocation {*}[[$pin getInst] getLocation]
+  $diode setPlacementStatus PLACED
+  incr index
+}
+puts "repair: $index diodes beside gates near the antenna limit"
+
 # Slew, capacitance and hold
 # Flat timing across both levels read a top scan stitch at fast 51 ps worse
 # than the top's own sign-off did, so hold is repaired with 80 ps in hand.
@@ -315,17 +362,6 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   incr rounds
 }
 
-# The stricter antenna deck found two hold buffers at a partition's bin inputs
-# at a ratio of 202 that the router's own check passes, so the router is given
-# 10% in hand and routes again where that adds diodes.
-set diodes_before [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
-repair_antennas -ratio_margin 10
-set diodes_added [expr {[llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]] - $diodes_before}]
-puts "repair: $diodes_added diodes added with a 10% antenna margin"
-if {$diodes_added > 0} {
-  source $::env(TOP_FLOW_DIR)/connect.tcl
-  detailed_route {*}$route_args
-}
 check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
 
 filler_placement $::env(FILL_CELLS)
