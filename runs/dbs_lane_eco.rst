@@ -1,0 +1,177 @@
+dbs_lane_eco: the accumulator change on the frozen routed partition
+===================================================================
+
+The accumulator change (the specification, Accumulator change) went into the signed-off partition lane-close as a scripted change of its routed database, with the frozen RTL, flow and database left as they are. The RTL patch in eco/ adds a 16-bit ceiling register in the configuration decode, loaded from the second word of the grid settings packet behind its own clock gate, and clamps each bank's increment as it moves from the issue stage into ``read_increment``, the register that holds the increment ahead of the merge adder. ``make dbs_lane_eco-views`` builds the whole chain from ``make eco-sources`` (flow/dbs_lane_eco/flow.mk).
+
+The run ended in SIGNOFF FAIL on two items, both on the ceiling's long nets to bank 1: setup at slow misses by 0.771 ns on 30 endpoints, and one ceiling flop drives 315.8 fF against 300. Every other check passed, the frozen check among them. The cause and the next step are below.
+
+How the patch is found
+----------------------
+
+The patched RTL is synthesized with the partition's own settings (flow/dbs_lane_eco/config.mk includes the lane's and only points it at the patched copy), and that netlist is the equivalence reference. The patch stage then compares it with the frozen synthesis by register name, with Yosys's cell-type suffix left off. Registers that the frozen synthesis lacks are new, and old registers whose fan-in now reaches a new register through logic are changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Registers
+   * - New
+     - 16 ceiling flops ``u_config.ceiling[15:0]`` and the clock gate ``u_config.u_ceiling_gate.u_gate``
+   * - Changed
+     - 32 increment registers, ``u_grid.u_bank0.read_increment[15:0]`` and ``u_grid.u_bank1.read_increment[15:0]``
+   * - Cone gates copied
+     - 232
+
+Leaves are matched by register, port and macro name. A patched net that also feeds an unchanged pin of an old register stands for that pin's frozen net, so the ceiling flops' clock, reset and scan enable land on the frozen trees. A new load on a frozen net joins the nearest branch of its buffer tree that keeps a load to spare (39 pins moved off the roots). New flops become ``sg13g2_sdfrbpq_1``, as scan replacement made the frozen ones. The clamp reads the old ``issued_increment`` registers directly, so no frozen gate fell dead and the sweep removed nothing. The new clock gate drives its 16 flops through two ``sg13g2_buf_16`` of 8 flops each, since the tree builder does not run again.
+
+The 16 new flops are stitched into chain 0 just ahead of its ``scan_out`` buffer, after ``u_pipe.s9_y_carry[6]``, in nearest-neighbour order. The other three chains and every ``scan_out`` pin are as they were.
+
+Placement and routing
+---------------------
+
+Each new cell starts at the weighted mean of the pins it connects to (frozen pins three times a new cell's), and is then legalized with every frozen cell locked. The median move from the estimate was 8.6 um and the largest 134 um. Routing is incremental: the global router follows every edit, the wires of each net whose pins changed are destroyed, and the detailed router keeps the rest. Antennas are repaired as the frozen flow repairs them.
+
+Two logic-driven SRAM inputs of bank 1 (``A_ADDR[1]`` and ``A_ADDR[6]``) had no diode of their own in the frozen database, because hold buffers came in between the pin and its diode after the diodes were placed. The route stage restores the partition's own rule there with two diodes.
+
+The first detailed route went from 1,914 violations to none in four passes, and the route after the repair round from 679 to none in five. In each, antenna repair then added diodes (13 and 11) and the router ran its passes over the whole block again, so each route stage took over 20 minutes for a change of a few hundred cells.
+
+Timing repair
+-------------
+
+A repair round on the routed database reads the parasitics that OpenRCX extracts from it and repairs slew, capacitance, fanout, setup and hold at slow and fast with the frozen flow's margins (a hold margin of 0.1 ns, no setup margin). Nets without a new cell on them are marked dont_touch, and so is every frozen cell that takes none of the touched nets, so repair can only size new cells and buffer nets that the change touched. The round fails if a frozen cell was sized or removed anyway. It added 12 fanout buffers and 1 hold buffer and sized 2 new cells up. Extraction runs in a session of its own, because OpenRCX rewrites the wires in a form that the detailed router then refuses::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(313.58, 443.83) end=(314.4, 443.1), layer Metal2 on net net7992
+
+.. list-table:: Worst slack in ns, partition's own SDC (scan mode free), OpenRCX
+   :header-rows: 1
+
+   * - Figure
+     - lane-close sign-off
+     - Routed change, before repair
+     - Final database
+   * - Setup, slow
+     - +0.082
+     - -0.492 (bank 1 ``read_increment``)
+     - -0.132 (bank 1 ``read_increment``)
+   * - Hold, slow / fast
+     - +0.212 / +0.038
+     - +0.124 / +0.041
+     - +0.208 / +0.043
+   * - Read stage with the clamp, slow, bank 0 / bank 1
+     - flop to flop
+     - +0.173 / -0.492
+     - +0.070 / -0.132
+   * - Merge stage, slow, bank 0 / bank 1
+     - +2.956 / +2.279
+     - +3.343 / +2.736
+     - +3.344 / +2.735
+
+The merge stage itself gained nothing, as the RTL patch intends. Its figures from the sign-off netlist and parasitics (``make eco-merge-slack``, pass at 0 ns or more) are in the sign-off section.
+
+Sign-off
+--------
+
+``signoff run signoff/dbs_lane_eco.toml --out build/signoff/dbs_lane_eco -j 6`` ran on the final database in 24 minutes and ended in SIGNOFF FAIL: 28 checks passed, and slack, electrical and record failed. Equivalence with the patched synthesis, the RTL proof, the bench with its ceiling case (2.895 updates per cycle), gatesim, mutants (26 of 30 and 16 of 20), DRC, LVS, antennas, crossings and the frozen check all passed. The record check stopped because runs/signoff.csv has no row for this configuration yet, which a run with ``--record`` writes.
+
+.. list-table:: Frozen check against lane-close's routed database
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Outline, pins, pin order, ports, placement
+     - unchanged (5 of 5 items passed)
+   * - cells_added
+     - 264 (249 copied, 2 clock buffers, 13 repair buffers), within the goal of 400; the 26 antenna diodes are not counted by the check
+   * - cells_removed
+     - 0
+   * - cells_resized
+     - 0
+   * - cells_moved
+     - 0
+   * - nets_rerouted
+     - 754
+
+The two failures::
+
+   fail setup/func/slow_1p08V_125C: -0.77114 ns (at least 0), u_config.ceiling[10]$_DFF_PN0_/Q to u_grid.u_bank1.read_increment[14]$_DFF_P_/D; 30 of 6311 endpoints miss, by 12.32 ns in all
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_config.ceiling[10]$_DFF_PN0_/Q 315.8 fF (at most 300)
+
+**Cause.** The ceiling flops sit beside the decode in the configuration logic, at the west end of the band, and each ceiling bit runs about 1.2 mm to the clamp at bank 1. In the failing path ``ceiling[10]`` (an ``sg13g2_sdfrbpq_1``) drives 315.8 fF itself, which takes 1.73 ns with a 1.98 ns slew, and its inverter another 1.07 ns. The flops also sit behind their new clock gate and its buffer, 0.35 ns later than the bank 1 registers that capture. The repair round judged these nets with OpenRCX, which put the same path at -0.49 ns, and after buffering it read +3.45 ns from global-route estimates, so it stopped there. Sign-off's own extraction reads the path 0.64 ns slower than OpenRCX on the final database. An earlier pass that weighted every pin alike placed the ceiling flops halfway to the banks and read +0.52 ns on this path, but it was not signed off.
+
+**Next step.** A further repair round on this database with sign-off's parasitics (``read_spef -corner`` for each corner from build/signoff/dbs_lane_eco/parasitics), as the flow's closing notes recommend, with a buffer beside the ceiling flops on each bit's way to bank 1. It has not run.
+
+Scan shift, merge stage and views
+---------------------------------
+
+The scan shift simulation (``make scan-shift-lane-eco``) passed through all four chains in 22 s: chain 0 now holds 761 flops and ends at ``u_config.ceiling[10]``, and chains 1 to 3 hold 745, 745 and 743. All 2,994 scan flops are on a chain.
+
+``make eco-merge-slack`` reads the merge stage from sign-off's netlist and parasitics at slow and passes at its bound of 0 ns. It fails at a bound of 3.0 ns, as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Merge stage setup slack, slow
+     - lane-close (``make merge-slack``)
+     - dbs_lane_eco (``make eco-merge-slack``)
+   * - Bank 0
+     - +2.956 ns
+     - +2.959 ns
+   * - Bank 1
+     - +2.279 ns
+     - +2.271 ns
+
+``make dbs_lane_eco-views`` wrote the LEF, Liberty at slow, typical and fast, and the flops' mean clock insertion (1.7199, 1.1400 and 0.8164 ns, against 1.7161, 1.1370 and 0.8140 ns for lane-close) into build/dbs_lane_eco/views/ with the GDS. The LEF is byte for byte the frozen partition's.
+
+Step times
+----------
+
+All stages ran on 6 threads, on a machine shared with other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Make target
+     - Time
+   * - Synthesis of the patched RTL
+     - ``dbs_lane_eco-synth``
+     - 30 s
+   * - Netlist patch, placement, global route
+     - ``dbs_lane_eco-patch``
+     - 13 s
+   * - Detailed route with antenna repair
+     - ``dbs_lane_eco-patch``
+     - 1,372 s
+   * - Extraction
+     - ``dbs_lane_eco-patch``
+     - 13 s
+   * - Repair round
+     - ``dbs_lane_eco-patch``
+     - 38 s
+   * - Detailed route of the repair
+     - ``dbs_lane_eco-patch``
+     - 1,299 s
+   * - Fill
+     - ``dbs_lane_eco-patch``
+     - 4 s
+   * - Final report and GDS
+     - ``dbs_lane_eco-final``
+     - 109 s
+   * - Views at three corners
+     - ``dbs_lane_eco-views``
+     - 47 s
+   * - Sign-off
+     - ``signoff run``
+     - 24 min
+
+Layout
+------
+
+.. image:: dbs_lane_eco-layout.png
+
+The new cells are drawn in red, each enlarged by 4 um on every side so that they show at this scale. The ceiling register, its decode and clock gate are in the configuration logic at the south-west, and both clamps lie in the band under the east SRAM, east of bank 0's pipeline. The long ceiling nets between the two groups are the ones that fail.
+
+Not checked
+-----------
+
+The stricter antenna deck (``make antenna-strict-lane``) was not run on this GDS. The views' LEF was compared with the frozen one by ``diff`` only, outside any make target. The further repair round above has not run, so the change is not signed off, and the top has not been signed off with this partition yet. The merge stage figures and the frozen check's figures come from this database, which fails setup, so they will move a little with that round.
