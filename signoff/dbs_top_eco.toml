@@ -18,7 +18,7 @@ odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 
 [frozen]
-start = "$frozen_top/6_final.odb"
+start = "$frozen_top/6_final.def"
 keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
 
 [[mode]]
