@@ -226,3 +226,23 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0 (sign-off DRC clean)
      - 599,195
      - 8397126 (flow), rounds and sign-off at 4c0e291; closing run
+   * - top-close-2
+     - ``dbs_top``
+     - repair rounds from top-close's base with drivers upsized on the sign-off parasitics (3 rounds); SIGNOFF FAIL on DRC, LVS and levels from a partition GDS of a development build
+     - +0.461 (func, sign-off)
+     - 0
+     - +0.080 fast (sign-off)
+     - 0
+     - 8,192 (off-grid Metal1 pins in that partition GDS)
+     - 600,913
+     - 54261eb
+   * - top-close-3
+     - ``dbs_top``
+     - the same rounds with diodes beside gates near the antenna limit (3 rounds), SIGNOFF PASS
+     - +0.461 (func, sign-off)
+     - 0
+     - +0.144 slow, +0.080 fast (sign-off)
+     - 0
+     - 0
+     - 601,091
+     - 6d1ca61

@@ -14,16 +14,16 @@ dbs_lane,synth_cells,21837
 dbs_lane,timed_endpoints,16247
 dbs_lane,wire_length_um,1.09816e+06
 dbs_top,bench_updates_per_cycle,2.773
-dbs_top,cell_area_um2,599195
+dbs_top,cell_area_um2,601091
 dbs_top,core_area_um2,1.16331e+07
 dbs_top,die_area_um2,1.17859e+07
-dbs_top,excepted_endpoints,5308
+dbs_top,excepted_endpoints,5309
 dbs_top,exceptions,12
-dbs_top,hold_slack_ns,0.050754
+dbs_top,hold_slack_ns,0.080198
 dbs_top,max_delays_ns,58.333
 dbs_top,period_ns,8.333
-dbs_top,power_mw,132.38
-dbs_top,setup_slack_ns,0.461393
+dbs_top,power_mw,132.394
+dbs_top,setup_slack_ns,0.461047
 dbs_top,synth_cells,16569
-dbs_top,timed_endpoints,26849
-dbs_top,wire_length_um,2.92273e+06
+dbs_top,timed_endpoints,26850
+dbs_top,wire_length_um,2.92647e+06
