@@ -16,7 +16,12 @@ help:
 	@echo "make test-model   the model's own tests"
 	@echo "make bench        sign-off lock, design and bench checks at both levels"
 	@echo "make ci           everything that CI runs"
-	@echo "make signoff      both levels to GDS and the full sign-off runs"
+	@echo "make signoff      every level to GDS, the accumulator change included, the full sign-off runs and the release bars"
+	@echo "make eco-sources  the frozen sources with the accumulator change's patches applied, in build/eco/src"
+	@echo "make dbs_lane_eco-views  the accumulator change on the frozen routed partition, with its views"
+	@echo "make dbs_top_eco  the frozen top on the changed partition's views"
+	@echo "make eco-frozen   the sign-off command's frozen check of the changed partition"
+	@echo "make handoff      hand-off views of the changed partition and its top in build/handoff"
 
 # model and cases
 cases:
