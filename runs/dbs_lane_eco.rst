@@ -3,7 +3,7 @@ dbs_lane_eco: the accumulator change on the frozen routed partition
 
 The accumulator change (the specification, Accumulator change) went into the signed-off partition lane-close as a scripted change of its routed database, with the frozen RTL, flow and database left as they are. The RTL patch in eco/ adds a 16-bit ceiling register in the configuration decode, loaded from the second word of the grid settings packet behind its own clock gate, and clamps each bank's increment as it moves from the issue stage into ``read_increment``, the register that holds the increment ahead of the merge adder. ``make dbs_lane_eco-views`` builds the whole chain from ``make eco-sources`` (flow/dbs_lane_eco/flow.mk).
 
-The run ended in SIGNOFF FAIL on two items, both on the ceiling's long nets to bank 1: setup at slow misses by 0.771 ns on 30 endpoints, and one ceiling flop drives 315.8 fF against 300. Every other check passed, the frozen check among them. The cause and the next step are below.
+Two runs were made. The first (lane-eco-1) ended in SIGNOFF FAIL on two items, both on the ceiling's long nets to bank 1: setup at slow missed by 0.771 ns on 30 endpoints, and one ceiling flop drove 315.8 fF against 300. The second (lane-eco-2) placed the ceiling flops between the two clamps and ended in SIGNOFF FAIL on three items, now because the flops' gated clock arrives 1.08 ns late. Every other check passed in both, the frozen check among them. The figures below are lane-eco-1's unless they name lane-eco-2, whose section comes after the first run's cause.
 
 How the patch is found
 ----------------------
@@ -98,12 +98,60 @@ The two failures::
 
 **Cause.** The ceiling flops sit beside the decode in the configuration logic, at the west end of the band, and each ceiling bit runs about 1.2 mm to the clamp at bank 1. In the failing path ``ceiling[10]`` (an ``sg13g2_sdfrbpq_1``) drives 315.8 fF itself, which takes 1.73 ns with a 1.98 ns slew, and its inverter another 1.07 ns. The flops also sit behind their new clock gate and its buffer, 0.35 ns later than the bank 1 registers that capture. The repair round judged these nets with OpenRCX, which put the same path at -0.49 ns, and after buffering it read +3.45 ns from global-route estimates, so it stopped there. Sign-off's own extraction reads the path 0.64 ns slower than OpenRCX on the final database. An earlier pass that weighted every pin alike placed the ceiling flops halfway to the banks and read +0.52 ns on this path, but it was not signed off.
 
-**Next step.** A further repair round on this database with sign-off's parasitics (``read_spef -corner`` for each corner from build/signoff/dbs_lane_eco/parasitics), as the flow's closing notes recommend, with a buffer beside the ceiling flops on each bit's way to bank 1. It has not run.
+Second run (lane-eco-2)
+-----------------------
+
+The ceiling register's output reaches both clamps in the same cycle, while its input comes from the decode register ``word_data`` with the whole cycle to spare. So the placement estimate no longer lets a new flop's data input pull (flow/dbs_lane_eco/patch.tcl), and the 16 flops land between the two clamps, with the long wire on their input. The flops went onto chain 3 this time, ahead of ``scan_out[3]``, since the stitch picks the chain whose last flop is nearest. Sign-off (``--record``, 22 minutes) failed three items::
+
+   fail setup/func/slow_1p08V_125C: -0.5152 ns (at least 0), u_config.ceiling[6]$_DFF_PN0_/Q to u_grid.u_bank0.read_increment[13]$_DFF_P_/D; 17 of 6311 endpoints miss, by 4.683 ns in all
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_config.word_data[12]$_DFF_PN0_/Q 304.8 fF (at most 300)
+   fail port_skew/func/slow_1p08V_125C/clk: 1.0837 ns (at most 0.5), u_config.ceiling[9]$_DFF_PN0_/CLK at 3.101, mean 2.017; 1 of 230 port registers over
+
+**Cause.** Moving the flops moved the long wire, but not the clock gate. The new gate ``u_config.u_ceiling_gate`` still sits beside its enable decode at the west end, and its gated clock now runs from there to the two buffers beside the flops, so the flops are clocked at 3.10 ns against a mean of 2.02 ns for the partition's port registers. That lateness is almost all of the setup miss, and the last flop of chain 3 is a port register, so it also breaks the port skew limit. ``word_data[12]`` now drives the long wire and is 4.8 fF over.
+
+**Next step.** Place the clock gate beside the flops, so that the long wire is on its enable, which has the cycle to spare as the data inputs do, and upsize the decode flops that drive the long wires, on sign-off's parasitics. Neither has run. Each try costs about 80 minutes on 6 threads (two incremental routes of the whole partition and a sign-off run).
+
+.. list-table:: The two runs
+   :header-rows: 1
+
+   * - Figure
+     - lane-eco-1
+     - lane-eco-2
+   * - Setup, slow
+     - -0.771 ns (30 endpoints)
+     - -0.515 ns (17 endpoints)
+   * - Hold, worst corner
+     - +0.038 ns
+     - +0.037 ns
+   * - Capacitance pins over, slow
+     - 1 (``ceiling[10]``, 315.8 fF)
+     - 1 (``word_data[12]``, 304.8 fF)
+   * - Port register skew, slow
+     - passed
+     - 1.084 ns (``ceiling[9]``)
+   * - Cells added, removed, resized, moved
+     - 264, 0, 0, 0
+     - 267, 0, 0, 0
+   * - Nets rerouted
+     - 754
+     - 699
+   * - Frozen check (outline, pins, pin order, ports, placement)
+     - passed
+     - passed
+   * - Bench, updates per cycle with a ceiling of 7000
+     - 2.895
+     - 2.895
+   * - Mutants caught, all and control
+     - 26 of 30, 16 of 20
+     - 26 of 30, 16 of 20
+   * - IR drop, power
+     - 0.058%, 21.0 mW
+     - 0.058%, 23.0 mW
 
 Scan shift, merge stage and views
 ---------------------------------
 
-The scan shift simulation (``make scan-shift-lane-eco``) passed through all four chains in 22 s: chain 0 now holds 761 flops and ends at ``u_config.ceiling[10]``, and chains 1 to 3 hold 745, 745 and 743. All 2,994 scan flops are on a chain.
+The scan shift simulation (``make scan-shift-lane-eco``) passed through all four chains in 22 s: chain 0 now holds 761 flops and ends at ``u_config.ceiling[10]``, and chains 1 to 3 hold 745, 745 and 743. All 2,994 scan flops are on a chain. In lane-eco-2 it passed with chains of 745, 745, 745 and 759 flops, the ceiling flops at the end of chain 3.
 
 ``make eco-merge-slack`` reads the merge stage from sign-off's netlist and parasitics at slow and passes at its bound of 0 ns. It fails at a bound of 3.0 ns, as it should.
 
@@ -112,13 +160,16 @@ The scan shift simulation (``make scan-shift-lane-eco``) passed through all four
 
    * - Merge stage setup slack, slow
      - lane-close (``make merge-slack``)
-     - dbs_lane_eco (``make eco-merge-slack``)
+     - lane-eco-1 (``make eco-merge-slack``)
+     - lane-eco-2
    * - Bank 0
      - +2.956 ns
+     - +2.959 ns
      - +2.959 ns
    * - Bank 1
      - +2.279 ns
      - +2.271 ns
+     - +2.274 ns
 
 ``make dbs_lane_eco-views`` wrote the LEF, Liberty at slow, typical and fast, and the flops' mean clock insertion (1.7199, 1.1400 and 0.8164 ns, against 1.7161, 1.1370 and 0.8140 ns for lane-close) into build/dbs_lane_eco/views/ with the GDS. The LEF is byte for byte the frozen partition's.
 

@@ -246,3 +246,33 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0
      - 601,091
      - 6d1ca61
+   * - lane-eco-1
+     - ``dbs_lane_eco``
+     - the accumulator change on lane-close's routed database, sign-off, SIGNOFF FAIL (setup, one capacitance pin)
+     - -0.771 (func, sign-off)
+     - -12.32
+     - +0.038 fast (sign-off)
+     - 0
+     - 0
+     - 264 cells added
+     - 389298f
+   * - lane-eco-2
+     - ``dbs_lane_eco``
+     - ceiling flops placed between the clamps, sign-off, SIGNOFF FAIL (setup, one capacitance pin, port skew from the late gated clock)
+     - -0.515 (func, sign-off)
+     - -4.683
+     - +0.037 fast (sign-off)
+     - 0
+     - 0
+     - 424,165 (267 cells added)
+     - this record's commit
+   * - top-eco-1
+     - ``dbs_top_eco``
+     - top-close-3's database on lane-eco-1's views, final stage and GDS again, sign-off, SIGNOFF FAIL on levels (the partition's own run fails) and record; every other check passes
+     - +0.177 (func, sign-off)
+     - 0
+     - +0.080 fast (sign-off)
+     - 0
+     - 0
+     - 601,091 (no cell changed)
+     - 6d1ca61 with the frozen table from DEF

@@ -426,10 +426,13 @@ puts "ECO: [dict size $created_main] cells added, [llength $removed] cells swept
 # Placement estimate
 # Each new cell goes to the weighted mean of the pins it connects to, repeated
 # so that cells between new cells settle too. Frozen pins weigh three times a
-# new cell's, which keeps each clamp beside its own bank and the ceiling
-# register beside the decode, with the long wires between them. Clock, reset
-# and scan pins and wide nets don't pull, because their drivers are far from
-# the logic they serve.
+# new cell's, which keeps each clamp beside its own bank. Clock, reset and
+# scan pins and wide nets don't pull, because their drivers are far from the
+# logic they serve. A new flop's data input doesn't pull either. The ceiling
+# register's output runs to both clamps in the same cycle, while its input
+# comes from a decode register with the whole cycle to spare, so the flops
+# sit between the two clamps and the long wire is on their input. With the
+# flops beside the decode, sign-off read the clamp path at -0.771 ns at slow.
 set core [$block getCoreArea]
 set spot [dict create]
 set infrastructure {CLK RESET_B SET_B SCE SCD}
@@ -439,6 +442,7 @@ proc anchors {inst} {
     set net [$pin getNet]
     if {$net eq "NULL" || [[$pin getMTerm] getSigType] ni {SIGNAL CLOCK}
         || [[$pin getMTerm] getName] in $::infrastructure
+        || ([[$inst getMaster] isSequential] && [[$pin getMTerm] getName] eq "D")
         || [llength [$net getITerms]] + [llength [$net getBTerms]] > 16} {
       continue
     }
