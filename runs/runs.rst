@@ -265,7 +265,7 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0
      - 0
      - 424,165 (267 cells added)
-     - this record's commit
+     - 7fb4f64
    * - top-eco-1
      - ``dbs_top_eco``
      - top-close-3's database on lane-eco-1's views, final stage and GDS again, sign-off, SIGNOFF FAIL on levels (the partition's own run fails) and record; every other check passes
@@ -276,3 +276,13 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0
      - 601,091 (no cell changed)
      - 6d1ca61 with the frozen table from DEF
+   * - top-eco-2
+     - ``dbs_top_eco``
+     - top-close-3's database on lane-eco-2's views, sign-off with ``--record``, SIGNOFF FAIL on output setup (``scan_out[3]``), levels open
+     - -0.063 (func output, sign-off)
+     - -0.063
+     - +0.080 fast (sign-off)
+     - 0
+     - 0
+     - 601,091 (no cell changed)
+     - 7fb4f64

@@ -8,44 +8,53 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-Not signed off as a whole. The figures below come from one `make signoff` on a clean clone and an empty build folder (the closing run: lane-close and top-close, flows at commit 8397126). Its top-repair step was stopped by a stray kill, and its remaining steps then ran one by one on the same build folder at commit 4c0e291, which changed only own-check scripts (see the closure record).
+Both frozen levels sign off. The partition `dbs_lane` gives SIGNOFF PASS on all 29 checks (lane-close, from the closing run's clean `make signoff` at commit 8397126), and its database is the frozen partition that the accumulator change starts from. The top level `dbs_top` gives SIGNOFF PASS on all 30 checks (top-close-3): its repair rounds were run again from the closing run's routed base at commit 6d1ca61, with drivers over a limit on the sign-off parasitics upsized and a diode beside every gate near an antenna limit, and the electrical item that top-close left open is closed. Flat timing across both levels passes at slow and fast, and the stricter antenna deck finds no marker at either level. The partitions' flops still run up to 0.4 ns ahead of the top's at slow, which is listed as open.
 
-The partition `dbs_lane` (lane-close) gives SIGNOFF PASS on all 29 checks, and every own check of it passes, the stricter antenna deck among them. Its database is the frozen partition that the accumulator change starts from, built at commit 8397126. The top level `dbs_top` (top-close with four repair rounds) gives SIGNOFF OPEN: 29 checks pass, DRC, LVS, timing and IR drop among them, and electrical stays open with 4 capacitance pins over at slow (worst 357.3 fF against 300), which four repair rounds did not close. Flat timing across both levels passes at slow and misses hold at fast by under 1 ps on one scan stitch inside the top, the partitions' flops still run 0.14 to 0.37 ns ahead of the top's at slow in the extracted layouts, and the stricter antenna deck finds 2 top gates at a ratio of 202.3 against 200. Open items, each with its figure and cause, are listed in `signoff/pending` and in the table below.
+The accumulator change (the specification, Accumulator change) is built as patches in `eco/` and a scripted change of the frozen routed partition, `dbs_lane_eco`, and the top is built on its views as `dbs_top_eco`. It is not signed off. The changed partition keeps its outline, pins, pin order, ports and every frozen cell in place (the sign-off command's frozen check, `make eco-frozen`, passes), and its equivalence with the patched RTL, DRC, LVS, scan shift and bench pass, but setup at slow misses by 0.515 ns on the path from the new ceiling register to the clamps (lane-eco-2). The new clock gate sits beside its enable decode, away from the flops, and clocks them 1.08 ns late, which also breaks port skew, and one decode register drives 304.8 fF against 300. Two placements have been tried and the third, the gate beside the flops, has not run (see the record of the accumulator change in `runs/`). The top on the changed partition's views passes every check of its own and fails only because the partition's own run does not pass (top-eco-2), and on one output: `scan_out[3]` misses its budget by 0.063 ns in the functional mode, because the partition's chain 3 now ends at a late-clocked ceiling flop.
+
+Release 1.0 has not been made. It needs one `make signoff` from a clean checkout on an empty build folder that builds every level, the accumulator change included, and passes the release bars at every level, and that run has not been made. The figures below come from the runs named in each row, on one build folder. Open items, each with its figure and cause, are listed in `signoff/pending` and in the table below.
 
 ## Targets and results
 
-Every figure comes from the closing run unless its row names another. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
+Every figure names its run. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane-close |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, electrical open (4 capacitance pins at slow, worst `u_fifo1.u_read.capture_data[18]` 357.3 fF against 300; 1 at typical) | top-close |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-close-3 |
+| Changed partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (setup -0.515 ns at slow), electrical (1 capacitance pin, 304.8 fF), clocks (port skew 1.084 ns) | lane-eco-2 |
+| Changed partition outline and pins | unchanged | unchanged: outline, pins, pin order, ports and placement of every frozen cell (frozen check passed); 267 cells added, 0 removed, resized or moved, 699 nets routed again | `make eco-frozen`, lane-eco-2 |
+| Merge-stage setup slack, changed partition, slow | at least 0 | +2.274 ns (bank 1), +2.959 ns (bank 0) | `make eco-merge-slack`, lane-eco-2 |
+| Updates per core cycle with a ceiling of 7000 | at least 2.5 | 2.895 | bench ceiling run, lane-eco-2 sign-off |
+| Top on the changed partition | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, output setup -0.063 ns on `scan_out[3]`, levels open (the partition's run fails); no cell of the top changed (frozen check passed) | top-eco-2 |
+| Flat timing with the changed partition | 8.333 ns at slow, hold 0 at both corners | slow setup -0.657 ns inside each partition on the ceiling path (missed), hold +0.106 ns slow and +0.010 ns fast | `make flat-timing-eco`, top-eco-2 with lane-eco-2 |
 | Core clock, setup at slow, partition (routed, extracted) | 8.333 ns | +0.082 ns WNS func (the update port's 7.0 ns budget) | lane-close |
 | Hold, partition, slow and fast | 0 | +0.212 ns, +0.038 ns | lane-close |
-| Core clock, setup at slow, top (routed, extracted) | 8.333 ns | +0.461 ns WNS func | top-close |
-| Hold, top, worst corner | 0 | +0.051 ns (fast), +0.093 ns at slow | top-close |
-| Flat timing across both levels, slow | 8.333 ns, hold 0 | setup +0.303 ns, hold +0.055 ns (passed); `cfg_tlast` no longer binds | `make flat-timing`, top-close with lane-close |
-| Flat timing across both levels, fast | hold 0 | hold -0.000 ns, under 1 ps on one top scan stitch into `u_xbar.g_output[3].u_output.lane_credit[0]` (missed); partition edges +0.019 ns at worst | `make flat-timing`, top-close with lane-close |
-| Clock `clk` across levels, slow | level means within about 0.1 ns | top flops' mean 4.425 ns, partitions' 4.051 to 4.286 ns, level means within 0.374 ns (missed; 0.520 ns at top-route-8); 0.116 ns at fast | `make flat-timing`, top-close with lane-close |
+| Core clock, setup at slow, top (routed, extracted) | 8.333 ns | +0.461 ns WNS func | top-close-3 |
+| Hold, top, slow and fast | 0 | +0.144 ns, +0.080 ns | top-close-3 |
+| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over (4 capacitance pins at top-close) | top-close-3 |
+| Flat timing across both levels, slow | 8.333 ns, hold 0 | setup +0.310 ns, hold +0.106 ns (passed) | `make flat-timing`, top-close-3 with lane-close |
+| Flat timing across both levels, fast | hold 0 | hold +0.011 ns (passed; -0.000 ns at top-close); partition edges +0.014 ns at worst | `make flat-timing`, top-close-3 with lane-close |
+| Clock `clk` across levels, slow | level means within about 0.1 ns | top flops' mean 4.425 ns, partitions' 4.029 to 4.286 ns, within 0.396 ns (missed); 0.128 ns at fast | `make flat-timing`, top-close-3 with lane-close |
 | Merge-stage setup slack, partition, slow | at least 1.5 ns | +2.279 ns (bank 1), +2.956 ns (bank 0) | `make merge-slack`, lane-close |
-| SRAM clock lead over its flops, slow | 0.6 to 0.8 ns | staging SRAM ports 0.663 to 0.740 ns | tree stage report, top-close |
-| Port register skew, clock skew at the top, slow | sign-off limits | 0.224 ns, 0.641 ns (passed) | top-close |
-| Static IR drop | 1.5% per rail at each level | partition 0.058% at 23.0 mW; top 0.688% at 132.4 mW | lane-close, top-close |
-| Antenna, stricter deck (own check) | ratio 200 | partition: 0 markers; top: 10 markers on 2 gates near x 753.8 um, y 2,265 to 2,267 um, cumulative ratio 202.3 (missed; 26 markers at top-repair-2) | `make antenna-strict-lane`, `make antenna-strict-top` |
-| Updates per core cycle, every bin passing | at least 2.5 | 2.773 | bench workload run, lane-close sign-off |
+| SRAM clock lead over its flops, slow | 0.6 to 0.8 ns | staging SRAM ports 0.663 to 0.740 ns | tree stage report, top-close (unchanged by the repair rounds) |
+| Port register skew, clock skew at the top, slow | sign-off limits | 0.224 ns, 0.641 ns (passed) | top-close-3 |
+| Static IR drop | 1.5% per rail at each level | partition 0.058% at 23.0 mW; top 0.669% at 132.4 mW | lane-close, top-close-3 |
+| Antenna, stricter deck (own check) | ratio 200 | partition 0 markers; top 0 markers (10 on 2 gates at top-close) | `make antenna-strict-lane` on lane-close, `make antenna-strict-top` on top-close-3 |
+| Updates per core cycle, every bin passing | at least 2.5 | 2.773 | bench workload run, lane-close and top-close-3 sign-off |
 | Update latency without contention | 5 core cycles | 4 (bank 0) and 5 (bank 1), longest 5 over 2,323 and 2,030 updates | `scripts/update_latency.sh`, closing run |
 | Partition cells | 17,000 estimated, 34,000 limit | 20,462 logic cells (21,837 with buffers) | lane-close sign-off synthesis count |
-| Top cells | 13,000 estimated, 26,000 limit | 15,399 logic cells (16,569 with buffers) | top-close sign-off synthesis count |
+| Top cells | 13,000 estimated, 26,000 limit | 15,399 logic cells (16,569 with buffers) | top-close-3 sign-off synthesis count |
 | Update queue depth | 4 to 16, planned 8 | 8 | queue-depth record |
-| RTL line and branch coverage | 90% | partition 98.9% lines, 97.5% branches; top 99.1% lines, 98.1% branches | lane-close, top-close sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 86.7% and 80.0%, top 93.3% and 90.0% (passed); survivors listed in the mutants record | lane-close, top-close sign-off |
+| RTL line and branch coverage | 90% | partition 98.9% lines, 97.5% branches; top 99.1% lines, 98.1% branches | lane-close, top-close-3 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 86.7% and 80.0%, top 93.3% and 90.0% (passed); survivors listed in the mutants record | lane-close, top-close-3 sign-off |
 
 ## Outline and utilization
 
 | Level | Die (W x H, um) | Core (W x H, um) | Utilization | From |
 |---|---|---|---|---|
 | `dbs_lane` | 1,609.44 x 646.38 | 1,589.28 x 623.70 | 72.7% (sign-off); 54.0% after placement (floorplan check) | lane-close |
-| `dbs_top` | 4,342.56 x 2,714.04, an L | 4,322.40 x 2,691.36 (bounding box) | 46.1% of the bounding box (sign-off); 58.4% of the L without the notch (8,981,409 um2) with partitions and SRAMs, 11.3% of what they leave (floorplan check) | top-close |
+| `dbs_top` | 4,342.56 x 2,714.04, an L | 4,322.40 x 2,691.36 (bounding box) | 46.1% of the bounding box (sign-off, top-close-3); 58.4% of the L without the notch (8,981,409 um2) with partitions and SRAMs, 11.3% of what they leave (floorplan check, top-close) | top-close, top-close-3 |
 
 Both outlines are held by the limits' die area goals. The channels between the partitions of each arm are 39.90 um wide and hold no cells (floorplan check, top-close).
 
@@ -55,7 +64,7 @@ The RTL is frozen at commit bb294a9, the last commit that changed `rtl/`. The cl
 
 ## Layout
 
-| Partition, routed (lane-close) | Top, routed (top-close) |
+| Partition, routed (lane-close) | Top, routed (top-close-3) |
 |---|---|
 | ![dbs_lane routed](runs/dbs_lane-layout.png) | ![dbs_top routed](runs/dbs_top-layout.png) |
 
@@ -74,13 +83,18 @@ The partition is 1,609.44 x 646.38 um with its two bank SRAMs along the north ed
 | `designs/` | Design descriptions read by the sign-off command |
 | `scripts/` | Own checks and generators |
 | `runs/` | Table of runs and a record of each run that decided something |
-| `doc/` | Specification, interface and design review |
+| `doc/` | Specification, interface, design review, integration notes and pin order |
+| `eco/` | The accumulator change as patches to the RTL, model, testbench and cases |
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in slang front end), Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in `$PDK_ROOT`. `make model` also needs rumur, which it installs from Debian's packages when it is missing.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command with `--record` on each, and then the project's own checks: the floorplan checks, the scan shift simulation through every chain, the four-state reset run, the update latency check, the flat timing across both levels with clock arrivals by level (and its run on a netlist whose partitions get no clock, which must fail), and the stricter antenna deck on both GDS files. It takes about three hours and runs outside CI. The top's flow runs beside the partition's sign-off run and own checks, and works from its own held copy of the partition's views.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command with `--record` on each, and then the project's own checks: the floorplan checks, the scan shift simulation through every chain, the four-state reset run, the update latency check, the flat timing across both levels with clock arrivals by level (and its run on a netlist whose partitions get no clock, which must fail), and the stricter antenna deck on both GDS files. It then builds the accumulator change on the partition just built (`make dbs_lane_eco-views`), signs it off with its frozen check, merge-stage slack, scan shift and four-state run of the patched RTL, builds and signs off the top on its views (`make dbs_top_eco`) with flat timing, scan shift and the antenna deck, and ends with `signoff run --release` on all four levels. It takes about five hours and runs outside CI, and it has not yet been run in full. The top's flow runs beside the partition's sign-off run and own checks, and works from its own held copy of the partition's views.
+
+The accumulator change never touches the frozen sources. `make eco-sources` copies `rtl/`, `tb/`, `model/` and `tests/` into `build/eco/src` and applies the patches in `eco/`, and the changed levels' design files and sign-off configurations read that copy.
+
+`make handoff` writes the hand-off views of the changed partition and of the top built on it into `build/handoff/`: GDS, LEF, Liberty at slow, typical and fast, the netlist, SPEF at each corner and the SDC of the `func` and `shift` modes. It fails when a view is missing or empty. The integration notes ([doc/integration.rst](doc/integration.rst)) describe them, with the port budgets at the four placements and the pin order ([doc/pin_order.rst](doc/pin_order.rst), generated by `scripts/pin_order.tcl`). They were built from lane-eco-2 and top-eco-2, and the view check passed on both levels.
 
 Antennas rest on the stricter deck. The kit's antenna deck, which the sign-off command runs, evaluates diode presence once after every layer is joined, so a gate whose net reaches a diode only through a higher metal is judged against the with-diode ratio at every lower layer, and the router's own check passes it too. The sign-off command can't see that case. The project's stricter copy of the deck (`make antenna-strict-lane`, `make antenna-strict-top`) counts the diodes layer by layer and is the smallest stand-in for this item, beside the command's antenna and DRC checks. It is seen to fail on a sample gate under a 20 um plate (`make antenna-strict-sample`, in CI). Both antenna rows of `signoff/pending` stay open for that reason, whatever the stand-in finds.
 
@@ -90,4 +104,4 @@ The update latency bound is checked by `scripts/update_latency.sh` (in CI), beca
 
     make ci
 
-It runs the model's tests, checks that the generated cases are current, runs the sign-off command's lock, design, bench and mutant checks at both levels, runs the update latency check, takes the partition through global placement with its floorplan checks, and runs the sign-off command's early checks on both levels. The last line counts the steps that passed and failed.
+It runs the model's tests, checks that the generated cases are current, runs the sign-off command's lock, design, bench and mutant checks at both levels, applies the accumulator change's patches and runs the patched model's tests and the lock, design and bench checks of both changed levels, runs the update latency check, takes the partition through global placement with its floorplan checks, and runs the sign-off command's early checks on both levels. The last line counts the steps that passed and failed.
