@@ -10,7 +10,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 Both frozen levels sign off. The partition `dbs_lane` gives SIGNOFF PASS on all 29 checks (lane-close, from the closing run's clean `make signoff` at commit 8397126), and its database is the frozen partition that the accumulator change starts from. The top level `dbs_top` gives SIGNOFF PASS on all 30 checks (top-close-3): its repair rounds were run again from the closing run's routed base at commit 6d1ca61, with drivers over a limit on the sign-off parasitics upsized and a diode beside every gate near an antenna limit, and the electrical item that top-close left open is closed. Flat timing across both levels passes at slow and fast, and the stricter antenna deck finds no marker at either level. The partitions' flops still run up to 0.4 ns ahead of the top's at slow, which is listed as open.
 
-The accumulator change (the specification, Accumulator change) is built as patches in `eco/` and a scripted change of the frozen routed partition, `dbs_lane_eco`, and the top is built on its views as `dbs_top_eco`. It is not signed off. The changed partition keeps its outline, pins, pin order, ports and every frozen cell in place (the sign-off command's frozen check, `make eco-frozen`, passes), and its equivalence with the patched RTL, DRC, LVS, scan shift and bench pass, but setup at slow misses by 0.515 ns on the path from the new ceiling register to the clamps (lane-eco-2). The new clock gate sits beside its enable decode, away from the flops, and clocks them 1.08 ns late, which also breaks port skew, and one decode register drives 304.8 fF against 300. Two placements have been tried and the third, the gate beside the flops, has not run (see the record of the accumulator change in `runs/`). The top on the changed partition's views passes every check of its own and fails only because the partition's own run does not pass (top-eco-2), and on one output: `scan_out[3]` misses its budget by 0.063 ns in the functional mode, because the partition's chain 3 now ends at a late-clocked ceiling flop.
+The accumulator change (the specification, Accumulator change) is built as patches in `eco/` and a scripted change of the frozen routed partition, `dbs_lane_eco`, and the top is built on its views as `dbs_top_eco`. It is not signed off. The changed partition keeps its outline, pins, pin order, ports and every frozen cell in place (the sign-off command's frozen check, `make eco-frozen`, passes), and its equivalence with the patched RTL, DRC, LVS, scan shift and bench pass, but setup at slow misses by 0.515 ns on the path from the new ceiling register to the clamps (lane-eco-2). The new clock gate sits beside its enable decode, away from the flops, and clocks them 1.08 ns late, which also breaks port skew, and one decode register drives 304.8 fF against 300. Two placements have been tried and the third, the gate beside the flops, has not run (see the record of the accumulator change in `runs/`). The top on the changed partition's views (top-eco-2) changes no cell of its own and passes 29 checks. It misses setup on one output, `scan_out[3]`, by 0.063 ns in the functional mode, because the partition's chain 3 now ends at a late-clocked ceiling flop, and its levels check stays open while the partition's own run fails.
 
 Release 1.0 has not been made. It needs one `make signoff` from a clean checkout on an empty build folder that builds every level, the accumulator change included, and passes the release bars at every level, and that run has not been made. The figures below come from the runs named in each row, on one build folder. Open items, each with its figure and cause, are listed in `signoff/pending` and in the table below.
 
