@@ -9,8 +9,38 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
+# Slow-corner Liberty, for the clock arrivals that choose the new clock
+# gate's tap on the frozen tree (see New clock gates)
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
 read_db $::env(FROZEN_RESULTS)/6_final.odb
 set block [ord::get_db_block]
+
+# Clock arrivals on the frozen tree at slow, from the frozen partition's own
+# extracted parasitics, taken before any edit: the latest arrival at each
+# clock net's driver, and the mean arrival at the registers, which the flow's
+# constraints count the port budgets from.
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC)
+read_spef $::env(FROZEN_RESULTS)/6_final.spef
+set_propagated_clock [all_clocks]
+report_wns
+set clock_mean [mean_clock_arrival clk]
+set clock_arrivals [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+      dict set clock_arrivals [$net getName] [get_property [get_pins $name] arrival_max_rise]
+    }
+  }
+}
+puts [format "ECO: mean clock arrival at the registers %.3f ns at slow, %d clock nets timed" \
+  $clock_mean [dict size $clock_arrivals]]
 
 set patched [odb::dbDatabase_create]
 odb::read_db $patched $::env(ECO_SYNTH_RESULTS)/1_synth.odb
@@ -438,6 +468,20 @@ set spot [dict create]
 set infrastructure {CLK RESET_B SET_B SCE SCD}
 proc anchors {inst} {
   set points {}
+  # A new clock gate sits among the flops that it clocks, so that the long
+  # wire is on its enable, which has the cycle to spare, and not on the gated
+  # clock. With the gate at its enable decode (lane-eco-2), its gated clock ran
+  # 1.2 mm and reached the flops 1.08 ns after the registers' mean.
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    foreach other [[$gated getNet] getITerms] {
+      set owner [$other getInst]
+      if {$owner ne $inst && [dict exists $::spot [$owner getName]]} {
+        lappend points [concat [dict get $::spot [$owner getName]] 1]
+      }
+    }
+    return $points
+  }
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net eq "NULL" || [[$pin getMTerm] getSigType] ni {SIGNAL CLOCK}
@@ -508,7 +552,48 @@ proc branches {root} {
   }
   return $nets
 }
+# A new clock gate's clock input instead takes the branch whose arrival,
+# with the gate and its buffer after it, brings the gated flops nearest the
+# registers' mean, among branches within reach of the gate. The gate and its
+# sg13g2_buf_16 take 0.64 ns at slow from the gate's clock input to the
+# flops, as lane-eco-3's first route measured with the gate beside them
+# (OpenRCX); with the gate at its decode (lane-eco-2) they took 1.56 ns.
+set gate_delay 0.64
+proc clock_tap {root x y} {
+  set best {}
+  foreach net [branches $root] {
+    if {[fanout $net] >= 7 || ![dict exists $::clock_arrivals [$net getName]]} {
+      continue
+    }
+    set distance {}
+    foreach other [$net getITerms] {
+      if {[dict exists $::created_main [[$other getInst] getName]]} {
+        continue
+      }
+      lassign [pin_location $other] ox oy
+      set here [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$distance eq "" || $here < $distance} {
+        set distance $here
+      }
+    }
+    if {$distance eq ""} {
+      continue
+    }
+    # 1 ns per mm of distance, so that a near branch wins between two alike
+    set cost [expr {abs([dict get $::clock_arrivals [$net getName]] + $::gate_delay - $::clock_mean)
+                    + $distance / 1.0e6}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $net $distance]
+    }
+  }
+  return $best
+}
 set moved_pins 0
+set tapped_pins 0
+set tap_count 0
+set taps [dict create]
+set tap_reach 200000
+set tap_master [$db findMaster sg13g2_buf_4]
 dict for {name inst} $created_main {
   foreach pin [$inst getITerms] {
     set root [$pin getNet]
@@ -517,6 +602,23 @@ dict for {name inst} $created_main {
       continue
     }
     lassign [dict get $spot $name] x y
+    if {[[$pin getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] ne "NULL"} {
+      set best [clock_tap $root $x $y]
+      if {![llength $best]} {
+        error "ECO: no branch of [$root getName] has room for [$inst getName]/CLK."
+      }
+      lassign $best cost net distance
+      puts [format "ECO: %s/CLK on %s, arrival %.3f ns at slow, %.0f um away, flops estimated at %.3f against a mean of %.3f" \
+        [$inst getName] [$net getName] [dict get $clock_arrivals [$net getName]] [expr {$distance / 1000.0}] \
+        [expr {[dict get $clock_arrivals [$net getName]] + $gate_delay}] $clock_mean]
+      if {$net ne $root} {
+        $pin disconnect
+        $pin connect $net
+        dict set touched [$net getName] $net
+        incr moved_pins
+      }
+      continue
+    }
     set best {}
     foreach net [branches $root] {
       if {[fanout $net] >= 7} {
@@ -530,17 +632,44 @@ dict for {name inst} $created_main {
         lassign [pin_location $other] ox oy
         set distance [expr {abs($ox - $x) + abs($oy - $y)}]
         if {![llength $best] || $distance < [lindex $best 0]} {
-          set best [list $distance $net]
+          set best [list $distance $net [list $ox $oy]]
         }
       }
     }
+    set pin_name [[$pin getMTerm] getName]
     if {![llength $best]} {
-      if {[[$pin getMTerm] getName] in {CLK RESET_B SET_B SCE}} {
-        error "ECO: no branch of [$root getName] has room for [$inst getName]/[[$pin getMTerm] getName]."
+      if {$pin_name in {CLK RESET_B SET_B SCE}} {
+        error "ECO: no branch of [$root getName] has room for [$inst getName]/$pin_name."
       }
       continue
     }
-    set net [lindex $best 1]
+    lassign $best distance net location
+    # A reset or test-enable pin whose nearest branch with room is far off
+    # takes a buffer of its own beside that branch, so that the long wire
+    # hangs on the buffer and not on the frozen tree: the new clock gate's
+    # test enable once joined the scan_mode input's own net 1.1 mm away, and
+    # slowed the reset bypass behind it by 0.59 ns. Such pins share a buffer
+    # up to 6 loads.
+    if {$pin_name in {RESET_B SET_B SCE} && $distance > $tap_reach} {
+      set key [$net getName]
+      if {![dict exists $taps $key] || [fanout [dict get $taps $key]] >= 6} {
+        set tap [odb::dbInst_create $block $tap_master [new_name eco_tap_[incr tap_count]]]
+        set tap_net [odb::dbNet_create $block [$tap getName]_net]
+        [$tap findITerm A] connect $net
+        [$tap findITerm X] connect $tap_net
+        dict set spot [$tap getName] $location
+        dict set created_main [$tap getName] $tap
+        dict set new_nets [$tap_net getName] 1
+        dict set taps $key $tap_net
+        dict set touched [$net getName] $net
+        puts [format "ECO: %s on %s through %s, %.0f um from the nearest branch with room" \
+          $pin_name [$net getName] [$tap getName] [expr {$distance / 1000.0}]]
+      }
+      $pin disconnect
+      $pin connect [dict get $taps $key]
+      incr tapped_pins
+      continue
+    }
     if {$net ne $root} {
       $pin disconnect
       $pin connect $net
@@ -549,7 +678,7 @@ dict for {name inst} $created_main {
     }
   }
 }
-puts "ECO: $moved_pins pins moved from the roots of frozen nets to branches"
+puts "ECO: $moved_pins pins moved from the roots of frozen nets to branches, $tapped_pins through $tap_count buffers of their own"
 
 # New gated clocks
 # A new clock gate with more than 8 flops drives them through buffers of the

@@ -48,9 +48,10 @@ report_state "before repair"
 
 # The frozen partition stays as it is. Every net without a new cell on it is
 # left alone, and so is every frozen cell but those that take such a net,
-# whose inputs repair may have to buffer. Repair can then size new cells and
-# buffer the nets that the change touched. The resizer may still size one of
-# those frozen loads, which the check after repair refuses.
+# since the resizer can't buffer ahead of a load that it may not touch
+# (RSZ-3006). Repair can then size new cells and buffer the nets that the
+# change touched. A frozen load that the resizer sizes all the same gets its
+# frozen cell back after repair.
 set free_nets [dict create]
 set pins_before [dict create]
 set kept_nets 0
@@ -97,7 +98,12 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $kept_cells frozen cells and $kept_nets nets kept, [dict size $free_nets] nets free"
 
-# Repair with the frozen flow's margins, at both corners
+# Repair at both corners with the frozen flow's setup and hold margins, and
+# with the top's slew and capacitance margins (20%), since this round reads
+# OpenRCX while sign-off extracts on its own: on lane-eco-2 sign-off found a
+# decode register that drives the ceiling's long nets 4.8 fF over.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
 remove_fillers
 global_route -start_incremental
 set places [dict create]
@@ -125,16 +131,24 @@ dict for {name placement} $status {
 check_placement -verbose
 global_connect
 
-# No frozen cell may have gone or changed its size.
+# No frozen cell may have gone. One that repair sized takes its frozen cell
+# again, in place: the frozen check keeps every frozen cell as it was, and
+# sign-off judges the result.
+set restored 0
 dict for {name master} $masters {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "ECO: repair removed the frozen cell $name."
   }
   if {[[$inst getMaster] getName] ne $master} {
-    error "ECO: repair resized the frozen cell $name."
+    puts "ECO: repair sized the frozen cell $name to [[$inst getMaster] getName]; it is $master again"
+    if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+      error "ECO: $name does not take $master again."
+    }
+    incr restored
   }
 }
+puts "ECO: $restored frozen cells sized by repair and restored"
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
