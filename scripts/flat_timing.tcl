@@ -268,7 +268,11 @@ foreach line [split $annotation "\n"] {
   }
   set driver [get_pins -quiet $name]
   if {[llength $driver]} {
+    # An output pin without a net gives the object NULL, which has no loads.
     set net [get_nets -quiet -of_objects $driver]
+    if {$net eq "NULL"} {
+      set net {}
+    }
     set loads -1
   } elseif {[llength [get_ports -quiet $name]]} {
     set net [get_nets -quiet $name]
