@@ -3,7 +3,7 @@ dbs_lane_eco: the accumulator change on the frozen routed partition
 
 The accumulator change (the specification, Accumulator change) went into the signed-off partition lane-close as a scripted change of its routed database, with the frozen RTL, flow and database left as they are. The RTL patch in eco/ adds a 16-bit ceiling register in the configuration decode, loaded from the second word of the grid settings packet behind its own clock gate, and clamps each bank's increment as it moves from the issue stage into ``read_increment``, the register that holds the increment ahead of the merge adder. ``make dbs_lane_eco-views`` builds the whole chain from ``make eco-sources`` (flow/dbs_lane_eco/flow.mk).
 
-Two runs were made. The first (lane-eco-1) ended in SIGNOFF FAIL on two items, both on the ceiling's long nets to bank 1: setup at slow missed by 0.771 ns on 30 endpoints, and one ceiling flop drove 315.8 fF against 300. The second (lane-eco-2) placed the ceiling flops between the two clamps and ended in SIGNOFF FAIL on three items, now because the flops' gated clock arrives 1.08 ns late. Every other check passed in both, the frozen check among them. The figures below are lane-eco-1's unless they name lane-eco-2, whose section comes after the first run's cause.
+Three runs were made. The first (lane-eco-1) ended in SIGNOFF FAIL on two items, both on the ceiling's long nets to bank 1: setup at slow missed by 0.771 ns on 30 endpoints, and one ceiling flop drove 315.8 fF against 300. The second (lane-eco-2) placed the ceiling flops between the two clamps and ended in SIGNOFF FAIL on three items, now because the flops' gated clock arrives 1.08 ns late. Every other check passed in both, the frozen check among them. The third (lane-eco-3) put the clock gate among its flops and chose its clock tap by timing; its sign-off passed every check of slack, clocks and electrical, with the clamp path at +0.637 ns at slow, and failed only on the three open-item rows that had been written for those checks, which were then removed. The figures below are lane-eco-1's unless they name a later run, whose sections come after the first run's cause.
 
 How the patch is found
 ----------------------
@@ -117,41 +117,106 @@ The ceiling register's output reaches both clamps in the same cycle, while its i
    * - Figure
      - lane-eco-1
      - lane-eco-2
+     - lane-eco-3
    * - Setup, slow
      - -0.771 ns (30 endpoints)
      - -0.515 ns (17 endpoints)
+     - +0.078 ns (the update port's budget; the clamp path +0.637 ns)
    * - Hold, worst corner
      - +0.038 ns
      - +0.037 ns
+     - +0.039 ns
    * - Capacitance pins over, slow
      - 1 (``ceiling[10]``, 315.8 fF)
      - 1 (``word_data[12]``, 304.8 fF)
+     - 0 (worst 267.3 fF)
    * - Port register skew, slow
      - passed
      - 1.084 ns (``ceiling[9]``)
+     - 0.139 ns
+   * - Ceiling flops' clock arrival, slow, against the registers' mean
+     - 0.35 ns after the capturing bank 1 registers
+     - 3.10 ns against 2.02 ns
+     - 1.94 ns against 1.97 ns (flow's figure, OpenRCX)
    * - Cells added, removed, resized, moved
      - 264, 0, 0, 0
+     - 267, 0, 0, 0
      - 267, 0, 0, 0
    * - Nets rerouted
      - 754
      - 699
+     - 681
    * - Frozen check (outline, pins, pin order, ports, placement)
+     - passed
      - passed
      - passed
    * - Bench, updates per cycle with a ceiling of 7000
      - 2.895
      - 2.895
+     - 2.895
    * - Mutants caught, all and control
+     - 26 of 30, 16 of 20
      - 26 of 30, 16 of 20
      - 26 of 30, 16 of 20
    * - IR drop, power
      - 0.058%, 21.0 mW
      - 0.058%, 23.0 mW
+     - 0.058%, 23.0 mW
+   * - Sign-off
+     - FAIL (slack, electrical)
+     - FAIL (slack, electrical, clocks)
+     - every check passed but the three open-item rows, which were removed
+
+Third run (lane-eco-3)
+----------------------
+
+**Clock gate among its flops.** The placement estimate now anchors a new clock gate at the mean of the flops it clocks, and ignores its enable, so the gate lands between the two clamps with the flops and the long wire moves to its enable, which has the cycle to spare. The gate's clock input no longer joins the nearest branch of the frozen tree but the branch whose arrival at slow, plus the gate and its buffer, comes nearest the mean arrival at the partition's registers. For that the patch session reads the kit's slow Liberty, the partition's constraints and the frozen partition's own extracted parasitics before any edit, and times all 829 clock nets (flow/dbs_lane_eco/patch.tcl)::
+
+   ECO: mean clock arrival at the registers 1.965 ns at slow, 829 clock nets timed
+   ECO: u_config.u_ceiling_gate.u_gate/CLK on clknet_1_1_1_clk_regs, arrival 1.304 ns at slow, 22 um away, flops estimated at 1.944 against a mean of 1.965
+
+The 0.64 ns allowed for the gate and its buffer came from a first route of this placement, which still took the nearest branch (1.542 ns) and clocked the flops at 2.185 ns (OpenRCX, the flow's constraints). That route also showed a second fault, and it was not carried on:
+
+- The gate's test enable had joined the net of the ``scan_mode`` input buffer itself, 1.13 mm away, since every branch of that tree near the gate was full. The buffer's load rose from 48 to 239 fF, and the reset bypass behind it lost 0.59 ns (recovery at ``u_pipe.s4_scaled[2]``, +0.184 ns on the frozen database, -0.405 ns there, with scan mode free as the flow times it). A reset or test-enable pin whose nearest branch with room lies over 200 um away now gets a buffer of its own (``sg13g2_buf_4``) beside that branch, so the long wire hangs on that buffer; here one pin took one.
+- Its repair round sized a frozen buffer on that net, which the check after repair refused. Frozen cells on the touched nets stay open to the resizer, since it can't buffer ahead of a load that it may not touch (RSZ-3006, seen when every frozen cell was marked), and a frozen cell that repair sizes now gets its frozen cell back after repair. In the run below repair sized none.
+
+Repair also takes the top's 20% slew and capacitance margins, since lane-eco-2's sign-off found a decode register 4.8 fF over on the long wires. It added 15 buffers on 11 nets (9 fanout and 3 capacitance violations) and found no setup violation.
+
+.. list-table:: Worst slack in ns, lane-eco-3, partition's own SDC (scan mode free), OpenRCX
+   :header-rows: 1
+
+   * - Figure
+     - Routed change, before repair
+   * - Setup, slow
+     - +0.118
+   * - Hold, slow / fast
+     - +0.206 / +0.043
+   * - Read stage with the clamp, slow, bank 0 / bank 1
+     - +1.369 / +1.674
+   * - Merge stage, slow, bank 0 / bank 1
+     - +3.335 / +2.735
+
+**Sign-off.** ``signoff run signoff/dbs_lane_eco.toml --record --out build/signoff/dbs_lane_eco -j 4`` (26 minutes) passed 27 checks, and failed slack, clocks and electrical each on one item only::
+
+   fail pending/*: nothing fails under the pending row dbs_lane_eco:slack: remove the row
+   fail pending/*: nothing fails under the pending row dbs_lane_eco:electrical: remove the row
+   fail pending/*: nothing fails under the pending row dbs_lane_eco:clocks: remove the row
+
+Every timing and electrical item passed::
+
+   pass setup/func/slow_1p08V_125C: 0.63657 ns (at least 0), u_config.ceiling[6]$_DFF_PN0_/Q to u_grid.u_bank0.read_increment[13]$_DFF_P_/D
+   pass output_setup/func/slow_1p08V_125C: 0.077765 ns (at least 0), u_pipe.lane_upd_data[24]$_DFF_PN0_/Q to lane_upd_data[24]
+   pass hold/func/fast_1p32V_m40C: 0.03854 ns (at least 0), u_pipe.s4_gate[0]$_DFF_PN0_/Q to u_spectrum.high_word[2]$_DFFE_PN0P_/SCD
+   pass port_skew/func/slow_1p08V_125C/clk: 0.13936 ns (at most 0.5), u_grid.rdo_rsp_data[40]$_DFF_PN0_/CLK at 1.874, mean 2.014; 0 of 230 port registers over
+   pass capacitance/func/slow_1p08V_125C: 0 pins over; worst u_config.word_data[7]$_DFF_PN0_/Q 267.3 fF (at most 300)
+   pass fanout/func/slow_1p08V_125C: 0 pins over; worst fanout8078/X 8 (at most 8)
+
+The worst setup is now the frozen partition's own, the update port's output budget (+0.082 ns at lane-close). The three rows were removed from signoff/pending, and the run with them gone is the one in ``make signoff`` (the release record names it). The frozen check gave 267 cells added (249 copied, 2 clock buffers, 1 tap buffer, 15 repair buffers), 0 removed, resized or moved, and 681 nets routed again.
 
 Scan shift, merge stage and views
 ---------------------------------
 
-The scan shift simulation (``make scan-shift-lane-eco``) passed through all four chains in 22 s: chain 0 now holds 761 flops and ends at ``u_config.ceiling[10]``, and chains 1 to 3 hold 745, 745 and 743. All 2,994 scan flops are on a chain. In lane-eco-2 it passed with chains of 745, 745, 745 and 759 flops, the ceiling flops at the end of chain 3.
+The scan shift simulation (``make scan-shift-lane-eco``) passed through all four chains in 22 s: chain 0 now holds 761 flops and ends at ``u_config.ceiling[10]``, and chains 1 to 3 hold 745, 745 and 743. All 2,994 scan flops are on a chain. In lane-eco-2 it passed with chains of 745, 745, 745 and 759 flops, the ceiling flops at the end of chain 3, and in lane-eco-3 the same (chain 3 ends at ``u_config.ceiling[9]``); ``make scan-shift-top-eco`` on the top with lane-eco-3's partition passed through all 24 chains, 17,101 flops, with chains 3, 7, 11 and 15 at 759.
 
 ``make eco-merge-slack`` reads the merge stage from sign-off's netlist and parasitics at slow and passes at its bound of 0 ns. It fails at a bound of 3.0 ns, as it should.
 
@@ -162,21 +227,24 @@ The scan shift simulation (``make scan-shift-lane-eco``) passed through all four
      - lane-close (``make merge-slack``)
      - lane-eco-1 (``make eco-merge-slack``)
      - lane-eco-2
+     - lane-eco-3
    * - Bank 0
      - +2.956 ns
      - +2.959 ns
      - +2.959 ns
+     - +2.951 ns
    * - Bank 1
      - +2.279 ns
      - +2.271 ns
      - +2.274 ns
+     - +2.271 ns
 
-``make dbs_lane_eco-views`` wrote the LEF, Liberty at slow, typical and fast, and the flops' mean clock insertion (1.7199, 1.1400 and 0.8164 ns, against 1.7161, 1.1370 and 0.8140 ns for lane-close) into build/dbs_lane_eco/views/ with the GDS. The LEF is byte for byte the frozen partition's.
+``make dbs_lane_eco-views`` wrote the LEF, Liberty at slow, typical and fast, and the flops' mean clock insertion (1.7199, 1.1400 and 0.8164 ns, against 1.7161, 1.1370 and 0.8140 ns for lane-close) into build/dbs_lane_eco/views/ with the GDS. The LEF is byte for byte the frozen partition's. lane-eco-3's views give 1.7194, 1.1399 and 0.8166 ns, and ``make dbs_top_eco`` checks that their LEF equals the frozen one.
 
 Step times
 ----------
 
-All stages ran on 6 threads, on a machine shared with other runs.
+All stages ran on 6 threads, on a machine shared with other runs. The table gives lane-eco-1's times; in lane-eco-3 the two detailed routes took 1,782 s and 1,120 s and the whole chain from the patch to the views 52 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -220,9 +288,9 @@ Layout
 
 .. image:: dbs_lane_eco-layout.png
 
-The new cells are drawn in red, each enlarged by 4 um on every side so that they show at this scale. The ceiling register, its decode and clock gate are in the configuration logic at the south-west, and both clamps lie in the band under the east SRAM, east of bank 0's pipeline. The long ceiling nets between the two groups are the ones that fail.
+The picture is lane-eco-3's. The new cells are drawn in red, each enlarged by 4 um on every side so that they show at this scale. Both clamps, the 16 ceiling flops, their clock gate and its two buffers lie in the band under the east SRAM. The cells in the configuration logic to the south-west are the ceiling's load decode and the buffers that repair put on the decode registers' long nets, and the one at the west edge is the test enable's own buffer. In lane-eco-1 the ceiling flops sat with the decode, and in lane-eco-2 the clock gate did.
 
 Not checked
 -----------
 
-The stricter antenna deck (``make antenna-strict-lane``) was not run on this GDS. The views' LEF was compared with the frozen one by ``diff`` only, outside any make target. The further repair round above has not run, so the change is not signed off, and the top has not been signed off with this partition yet. The merge stage figures and the frozen check's figures come from this database, which fails setup, so they will move a little with that round.
+The stricter antenna deck was not run on the partition's own GDS after the change; ``make antenna-strict-top-eco`` runs it on the top's GDS, which holds the four changed partitions, in ``make signoff``. The lane-eco-3 figures above come from its runs on one build folder; ``make signoff`` builds the same database from a clean checkout and signs it off with ``--record`` (the release record in ``runs/`` gives that run).

@@ -286,3 +286,23 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0
      - 601,091 (no cell changed)
      - 7fb4f64
+   * - lane-eco-3
+     - ``dbs_lane_eco``
+     - the ceiling clock gate among its flops with its clock tap chosen by timing, a buffer of its own for the far test-enable tap, sign-off, every check passed but the three open-item rows written for it (removed)
+     - +0.078 (func output, sign-off); ceiling path +0.637
+     - 0
+     - +0.039 fast (sign-off)
+     - 0
+     - 0
+     - 424,140 (267 cells added)
+     - b0f1bed
+   * - top-eco-3
+     - ``dbs_top_eco``
+     - top-close-3's database on lane-eco-3's views, slack, clocks and electrical only; every item passed but the slack row written for it (removed)
+     - +0.461 (func, sign-off)
+     - 0
+     - +0.080 fast (sign-off)
+     - 0
+     - not run
+     - 601,091 (no cell changed)
+     - e73621f

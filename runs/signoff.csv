@@ -14,19 +14,19 @@ dbs_lane,synth_cells,21837
 dbs_lane,timed_endpoints,16247
 dbs_lane,wire_length_um,1.09816e+06
 dbs_lane_eco,bench_updates_per_cycle,2.895
-dbs_lane_eco,cell_area_um2,424165
+dbs_lane_eco,cell_area_um2,424140
 dbs_lane_eco,core_area_um2,991234
 dbs_lane_eco,die_area_um2,1.04031e+06
 dbs_lane_eco,excepted_endpoints,3518
 dbs_lane_eco,exceptions,6
-dbs_lane_eco,hold_slack_ns,0.036914
+dbs_lane_eco,hold_slack_ns,0.03854
 dbs_lane_eco,max_delays_ns,58.333
 dbs_lane_eco,period_ns,8.333
-dbs_lane_eco,power_mw,23.0349
-dbs_lane_eco,setup_slack_ns,-0.515201
+dbs_lane_eco,power_mw,23.0345
+dbs_lane_eco,setup_slack_ns,0.077765
 dbs_lane_eco,synth_cells,21999
 dbs_lane_eco,timed_endpoints,16345
-dbs_lane_eco,wire_length_um,1.1533e+06
+dbs_lane_eco,wire_length_um,1.1539e+06
 dbs_top,bench_updates_per_cycle,2.773
 dbs_top,cell_area_um2,601091
 dbs_top,core_area_um2,1.16331e+07

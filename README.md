@@ -10,7 +10,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 Both frozen levels sign off. The partition `dbs_lane` gives SIGNOFF PASS on all 29 checks (lane-close, from the closing run's clean `make signoff` at commit 8397126), and its database is the frozen partition that the accumulator change starts from. The top level `dbs_top` gives SIGNOFF PASS on all 30 checks (top-close-3): its repair rounds were run again from the closing run's routed base at commit 6d1ca61, with drivers over a limit on the sign-off parasitics upsized and a diode beside every gate near an antenna limit, and the electrical item that top-close left open is closed. Flat timing across both levels passes at slow and fast, and the stricter antenna deck finds no marker at either level. The partitions' flops still run up to 0.4 ns ahead of the top's at slow, which is listed as open.
 
-The accumulator change (the specification, Accumulator change) is built as patches in `eco/` and a scripted change of the frozen routed partition, `dbs_lane_eco`, and the top is built on its views as `dbs_top_eco`. It is not signed off. The changed partition keeps its outline, pins, pin order, ports and every frozen cell in place (the sign-off command's frozen check, `make eco-frozen`, passes), and its equivalence with the patched RTL, DRC, LVS, scan shift and bench pass, but setup at slow misses by 0.515 ns on the path from the new ceiling register to the clamps (lane-eco-2). The new clock gate sits beside its enable decode, away from the flops, and clocks them 1.08 ns late, which also breaks port skew, and one decode register drives 304.8 fF against 300. Two placements have been tried and the third, the gate beside the flops, has not run (see the record of the accumulator change in `runs/`). The top on the changed partition's views (top-eco-2) changes no cell of its own and passes 29 checks. It misses setup on one output, `scan_out[3]`, by 0.063 ns in the functional mode, because the partition's chain 3 now ends at a late-clocked ceiling flop, and its levels check stays open while the partition's own run fails.
+The accumulator change (the specification, Accumulator change) is built as patches in `eco/` and a scripted change of the frozen routed partition, `dbs_lane_eco`, and the top is built on its views as `dbs_top_eco`. The third placement of the change (lane-eco-3) puts the new clock gate among the ceiling flops and chooses its tap on the frozen clock tree by timing, so the flops are clocked with the partition's other registers. Its sign-off run passed every check but the three open-item rows that the second placement's misses had left (slack, electrical, clocks), and those rows were removed: setup at slow is +0.078 ns (the frozen update port's budget), the clamp path +0.637 ns (-0.515 ns at lane-eco-2), port skew 0.139 ns and no pin over a limit. The frozen check passes with 267 cells added and none removed, resized or moved. The top on its views (top-eco-3) changes no cell of its own and passes slack, clocks and electrical at the frozen top's figures; its whole sign-off, levels included, was not run on this build folder. Flat timing with the changed partition passes at slow and fast.
 
 Release 1.0 has not been made. It needs one `make signoff` from a clean checkout on an empty build folder that builds every level, the accumulator change included, and passes the release bars at every level, and that run has not been made. The figures below come from the runs named in each row, on one build folder. Open items, each with its figure and cause, are listed in `signoff/pending` and in the table below.
 
@@ -22,12 +22,12 @@ Every figure names its run. Placement figures use ideal clocks and estimated par
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane-close |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-close-3 |
-| Changed partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (setup -0.515 ns at slow), electrical (1 capacitance pin, 304.8 fF), clocks (port skew 1.084 ns) | lane-eco-2 |
-| Changed partition outline and pins | unchanged | unchanged: outline, pins, pin order, ports and placement of every frozen cell (frozen check passed); 267 cells added, 0 removed, resized or moved, 699 nets routed again | `make eco-frozen`, lane-eco-2 |
-| Merge-stage setup slack, changed partition, slow | at least 0 | +2.274 ns (bank 1), +2.959 ns (bank 0) | `make eco-merge-slack`, lane-eco-2 |
-| Updates per core cycle with a ceiling of 7000 | at least 2.5 | 2.895 | bench ceiling run, lane-eco-2 sign-off |
-| Top on the changed partition | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, output setup -0.063 ns on `scan_out[3]`, levels open (the partition's run fails); no cell of the top changed (frozen check passed) | top-eco-2 |
-| Flat timing with the changed partition | 8.333 ns at slow, hold 0 at both corners | slow setup -0.657 ns inside each partition on the ceiling path (missed), hold +0.106 ns slow and +0.010 ns fast | `make flat-timing-eco`, top-eco-2 with lane-eco-2 |
+| Changed partition sign-off | SIGNOFF PASS | every check passed but its three open-item rows, which were then removed; setup +0.078 ns at slow, clamp path +0.637 ns | lane-eco-3 |
+| Changed partition outline and pins | unchanged | unchanged: outline, pins, pin order, ports and placement of every frozen cell (frozen check passed); 267 cells added, 0 removed, resized or moved, 681 nets routed again | lane-eco-3 sign-off |
+| Merge-stage setup slack, changed partition, slow | at least 0 | +2.271 ns (bank 1), +2.951 ns (bank 0) | `make eco-merge-slack`, lane-eco-3 |
+| Updates per core cycle with a ceiling of 7000 | at least 2.5 | 2.895 | bench ceiling run, lane-eco-3 sign-off |
+| Top on the changed partition | SIGNOFF PASS | slack, clocks and electrical pass (setup +0.461 ns, hold +0.080 ns fast) after the slack row was removed; the rest of the sign-off not run on top-eco-3; no cell of the top changed | top-eco-3 |
+| Flat timing with the changed partition | 8.333 ns at slow, hold 0 at both corners | setup +0.310 ns and hold +0.106 ns at slow, hold +0.011 ns at fast (passed) | `make flat-timing-eco`, top-eco-3 with lane-eco-3 |
 | Core clock, setup at slow, partition (routed, extracted) | 8.333 ns | +0.082 ns WNS func (the update port's 7.0 ns budget) | lane-close |
 | Hold, partition, slow and fast | 0 | +0.212 ns, +0.038 ns | lane-close |
 | Core clock, setup at slow, top (routed, extracted) | 8.333 ns | +0.461 ns WNS func | top-close-3 |
