@@ -94,3 +94,29 @@ top-close-3 is the ``repair`` variant after round 2, at commit 6d1ca61 (flow) wi
 Scan shift through every chain of the top, the floorplan check and flat-timing-sample pass too. The rounds took 54 minutes on 8 threads, and sign-off 24 minutes.
 
 Not done here: the clock tree stage was not changed, so the level means are still 0.4 ns apart at slow (see the open items), and this result comes from repair rounds run again on the closing run's base, not from one clean ``make signoff``.
+
+Clock balance across levels, traced
+-----------------------------------
+
+The level means stay 0.396 ns apart at slow. A copy of ``scripts/flat_timing.tcl`` that also prints the arrival at each partition's ``clk`` pin, run once at slow on top-close-3 with lane-close (not a committed check), against the tree stage's own log (``4_1_cts.log``):
+
+.. list-table:: Clock arrivals at slow in ns
+   :header-rows: 1
+
+   * - Point
+     - Tree stage (placement-estimated wires)
+     - Flat timing (sign-off parasitics)
+   * - ``u_lane0/clk`` (at the driver of the pin's net)
+     - 3.032
+     - 2.127
+   * - ``u_lane1/clk``, ``u_lane2/clk``, ``u_lane3/clk``
+     - 3.014, 3.138, 3.030
+     - 2.204, 2.384, 2.347
+   * - Mean of the top's own flops
+     - 4.741
+     - 4.425
+   * - Mean of ``u_lane0``'s flops
+     - 4.748 (pin plus the view's 1.716)
+     - 4.029 (1.86 from the pin's loads)
+
+The tree stage balanced each partition's pin so that the pin's arrival plus the view's mean insertion met the top's mean, on estimated wires. Routed and extracted, the long top wires to the partitions are about 0.9 ns faster than estimated, and the top's own tree only 0.32 ns faster, so the partitions end up early; the partition's own insertion, read flat from a real edge at its pin rather than an ideal one, gives back about 0.15 ns. The fix is to balance the partitions' pins again on the sign-off parasitics, with delay ahead of each ``clk`` pin in the repair rounds. That changes the signed-off top, and has not been tried; the item stays open in signoff/pending.

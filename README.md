@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-Both frozen levels sign off. The partition `dbs_lane` gives SIGNOFF PASS on all 29 checks (lane-close, from the closing run's clean `make signoff` at commit 8397126), and its database is the frozen partition that the accumulator change starts from. The top level `dbs_top` gives SIGNOFF PASS on all 30 checks (top-close-3): its repair rounds were run again from the closing run's routed base at commit 6d1ca61, with drivers over a limit on the sign-off parasitics upsized and a diode beside every gate near an antenna limit, and the electrical item that top-close left open is closed. Flat timing across both levels passes at slow and fast, and the stricter antenna deck finds no marker at either level. The partitions' flops still run up to 0.4 ns ahead of the top's at slow, which is listed as open.
+Both frozen levels sign off. The partition `dbs_lane` gives SIGNOFF PASS on all 29 checks (lane-close, from the closing run's clean `make signoff` at commit 8397126), and its database is the frozen partition that the accumulator change starts from. The top level `dbs_top` gives SIGNOFF PASS on all 30 checks (top-close-3): its repair rounds were run again from the closing run's routed base at commit 6d1ca61, with drivers over a limit on the sign-off parasitics upsized and a diode beside every gate near an antenna limit, and the electrical item that top-close left open is closed. Flat timing across both levels passes at slow and fast, and the stricter antenna deck finds no marker at either level. The partitions' flops still run up to 0.4 ns ahead of the top's at slow, which is listed as open with its cause.
 
 The accumulator change (the specification, Accumulator change) is built as patches in `eco/` and a scripted change of the frozen routed partition, `dbs_lane_eco`, and the top is built on its views as `dbs_top_eco`. The third placement of the change (lane-eco-3) puts the new clock gate among the ceiling flops and chooses its tap on the frozen clock tree by timing, so the flops are clocked with the partition's other registers. Its sign-off run passed every check but the three open-item rows that the second placement's misses had left (slack, electrical, clocks), and those rows were removed: setup at slow is +0.078 ns (the frozen update port's budget), the clamp path +0.637 ns (-0.515 ns at lane-eco-2), port skew 0.139 ns and no pin over a limit. The frozen check passes with 267 cells added and none removed, resized or moved. The top on its views (top-eco-3) changes no cell of its own and passes slack, clocks and electrical at the frozen top's figures; its whole sign-off, levels included, was not run on this build folder. Flat timing with the changed partition passes at slow and fast.
 
@@ -35,7 +35,7 @@ Every figure names its run. Placement figures use ideal clocks and estimated par
 | Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over (4 capacitance pins at top-close) | top-close-3 |
 | Flat timing across both levels, slow | 8.333 ns, hold 0 | setup +0.310 ns, hold +0.106 ns (passed) | `make flat-timing`, top-close-3 with lane-close |
 | Flat timing across both levels, fast | hold 0 | hold +0.011 ns (passed; -0.000 ns at top-close); partition edges +0.014 ns at worst | `make flat-timing`, top-close-3 with lane-close |
-| Clock `clk` across levels, slow | level means within about 0.1 ns | top flops' mean 4.425 ns, partitions' 4.029 to 4.286 ns, within 0.396 ns (missed); 0.128 ns at fast | `make flat-timing`, top-close-3 with lane-close |
+| Clock `clk` across levels, slow | level means within about 0.1 ns | top flops' mean 4.425 ns, partitions' 4.029 to 4.286 ns, within 0.396 ns (missed; the tree stage balanced the partitions' clk pins on estimated wires that route 0.6 ns faster than estimated, relative to the top's flops); 0.128 ns at fast | `make flat-timing`, top-close-3 with lane-close |
 | Merge-stage setup slack, partition, slow | at least 1.5 ns | +2.279 ns (bank 1), +2.956 ns (bank 0) | `make merge-slack`, lane-close |
 | SRAM clock lead over its flops, slow | 0.6 to 0.8 ns | staging SRAM ports 0.663 to 0.740 ns | tree stage report, top-close (unchanged by the repair rounds) |
 | Port register skew, clock skew at the top, slow | sign-off limits | 0.224 ns, 0.641 ns (passed) | top-close-3 |
