@@ -306,3 +306,43 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - not run
      - 601,091 (no cell changed)
      - e73621f
+   * - release
+     - ``dbs_lane``
+     - ``make signoff`` from a clean clone: partition to GDS, SIGNOFF PASS, release bars passed; the same database as lane-close
+     - +0.082 (func output, sign-off)
+     - 0
+     - +0.038 fast (sign-off)
+     - 0
+     - 0
+     - 420,852
+     - f87289a (started at edff853)
+   * - release
+     - ``dbs_top``
+     - ``make signoff`` from a clean clone: top to GDS with its repair rounds, SIGNOFF PASS, release bars passed; the same database as top-close-3
+     - +0.461 (func, sign-off)
+     - 0
+     - +0.080 fast (sign-off)
+     - 0
+     - 0
+     - 601,091
+     - f87289a (started at edff853)
+   * - release
+     - ``dbs_lane_eco``
+     - ``make signoff`` from a clean clone: the accumulator change on the partition just built, SIGNOFF PASS, release bars passed; the same database as lane-eco-3
+     - +0.078 (func output, sign-off); ceiling path +0.637
+     - 0
+     - +0.039 fast (sign-off)
+     - 0
+     - 0
+     - 424,140 (267 cells added)
+     - f87289a (started at edff853)
+   * - release
+     - ``dbs_top_eco``
+     - ``make signoff`` from a clean clone: the top on the changed partition's views, SIGNOFF PASS, release bars passed
+     - +0.461 (func, sign-off)
+     - 0
+     - +0.080 fast (sign-off)
+     - 0
+     - 0
+     - 601,091 (no cell changed)
+     - f87289a (started at edff853)

@@ -50,8 +50,8 @@ dbs_top_eco,exceptions,12
 dbs_top_eco,hold_slack_ns,0.080198
 dbs_top_eco,max_delays_ns,58.333
 dbs_top_eco,period_ns,8.333
-dbs_top_eco,power_mw,132.531
-dbs_top_eco,setup_slack_ns,-0.063191
+dbs_top_eco,power_mw,132.53
+dbs_top_eco,setup_slack_ns,0.461047
 dbs_top_eco,synth_cells,16569
 dbs_top_eco,timed_endpoints,26850
 dbs_top_eco,wire_length_um,2.92647e+06
