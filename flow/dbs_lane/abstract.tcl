@@ -19,9 +19,14 @@ close $target
 set ::clock_tree_built 1
 read_sdc $copy
 
-# Extracted parasitics of the final stage and the propagated tree, so that
-# every arc from clk carries the partition's real insertion delay
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Parasitics extracted as sign-off does, and the propagated tree, so that
+# every arc from clk carries the partition's insertion delay as sign-off and
+# flat timing see it. The flow's own SPEF is about 30 ps short at slow.
+source $::env(PROJECT_ROOT)/flow/common/signoff_rc.tcl
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+set spef $::env(OBJECTS_DIR)/dbs_lane_$corner.spef
+extract_signoff_rc $::env(TECH_LEF) $::env(PLATFORM_DIR)/rcx_patterns.rules $scale $spef
+read_spef $spef
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name dbs_lane_$corner $::env(RESULTS_DIR)/dbs_lane_$corner.lib
@@ -30,5 +35,23 @@ write_timing_model -library_name dbs_lane_$corner $::env(RESULTS_DIR)/dbs_lane_$
 # view's clock tree path gives only the extremes.
 set insertion [open $::env(RESULTS_DIR)/dbs_lane_$corner.insertion w]
 puts $insertion [format "clk %.4f" [mean_clock_arrival clk]]
+
+# Plain mean over every register and clock gate but the SRAMs, as flat
+# timing reads the levels, for a real edge at the clk pin. The top's buffer
+# gives the pin 40 to 100 ps of slew, which adds up to 40 ps inside.
+proc register_mean {} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+foreach slew {0.00 0.04 0.08 0.15 0.30 0.50} {
+  set_input_transition $slew [get_ports clk]
+  puts $insertion [format "clk_slew %.2f %.4f" $slew [register_mean]]
+}
+set_input_transition 0 [get_ports clk]
 close $insertion
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/dbs_lane.lef

@@ -92,13 +92,16 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/chains.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/connect.tcl
 
 # Clock tree
-# The staging SRAMs come off their clock nets for the tree (sram_clock.tcl) and
-# go on early branches after it (cts.tcl). The partitions stay on the tree,
-# whose builder reads their clock insertion from the timing views.
-export PRE_CTS_TCL = $(TOP_FLOW_DIR)/sram_clock.tcl
+# The staging SRAMs and the partitions come off their clock nets for the tree
+# (clock_pins.tcl), which then holds the top's own flops and clock gates. After
+# it, the register tree's branches are balanced, the partitions get runs of
+# their own from the clock port, and the register tree and the runs are
+# delayed against each other until the levels' means meet (clock_balance.tcl).
+# The SRAMs then go on early branches and the scan chains are ordered by clock
+# leaf (cts.tcl, scan_order.tcl).
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_pins.tcl
 
-# Liberty's fanout limit of 8 binds the clock tree too, and the root needs
-# buffers along its long runs to the partitions.
+# Liberty's fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
@@ -110,8 +113,8 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export TOP_SDC = $(SDC_FILE)
 export TOP_LANE_LIBS = $(LANE_ABSTRACT_DIR)/dbs_lane_slow.lib
 
-# Each partition's clk pin is delayed until its flops' mean arrival meets the
-# top's (cts.tcl), with the mean insertion that the partition's abstract gives.
+# The partition's mean insertion at its flops and clock gates for each slew at
+# its clk pin, from the sign-off extraction of its routed database
 export TOP_LANE_INSERTION = $(LANE_ABSTRACT_DIR)/dbs_lane_slow.insertion
 
 # Hold is repaired with 100 ps to spare. With 50 ps, sign-off read a scan
@@ -124,7 +127,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # gates that it drives get a diode each before global routing (antenna.tcl).
 # Antenna repair then runs after global and detailed routing as the flow does
 # by default, and each stage that adds cells joins them to the supply nets.
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antenna.tcl
+# Global route estimates with the technology LEF's resistances for Metal2 to
+# Metal5 and the cuts (global_route.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/connect.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/connect.tcl
 

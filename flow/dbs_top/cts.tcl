@@ -1,4 +1,4 @@
-# Early staging SRAM clocks, then timing repair with port budgets counted from the tree
+# Balanced clock trees, early staging SRAM clocks, scan order by clock leaf, then timing repair
 
 set block [ord::get_db_block]
 
@@ -7,16 +7,10 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+source $::env(TOP_FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement
 
-# Clock arrival at a pin, latest over the corners (the slow one), in ns
-proc clock_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
+source $::env(TOP_FLOW_DIR)/clock_levels.tcl
 
 # Clock pins of the flops that drive one port's inputs of an SRAM or capture
 # its read data
@@ -59,7 +53,8 @@ proc tree_taps {root} {
     foreach pin [$net getITerms] {
       set inst [$pin getInst]
       set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
-      if {![$pin isInputSignal] || ![get_property $cell is_buffer] || [string match *_clock_buffer [$inst getName]]} {
+      if {![$pin isInputSignal] || ![get_property $cell is_buffer] || [string match *_clock_buffer [$inst getName]]
+          || [string match *_clock_run_* [$inst getName]] || [string match *_clock_delay_* [$inst getName]]} {
         continue
       }
       set output [$inst findITerm X]
@@ -139,6 +134,8 @@ proc add_delay {net loads x y prefix sram port neighbours} {
   return $count
 }
 
+source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+
 set planned_lead 0.7
 set buffer_delay 0.12
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -149,7 +146,9 @@ set halo [ord::microns_to_dbu 5.0]
 # SRAM's pin edge. The six taps nearest to the pin among those early enough
 # for the planned lead, with 0.15 ns to spare for the wire, are tried and
 # measured, then a weaker or stronger cell for the buffer, so that the lead
-# comes nearest 0.7 ns.
+# comes nearest 0.7 ns. A weaker cell that leaves the lead under 0.62 ns is
+# not taken, since delay cells below can shorten a long lead but nothing
+# lengthens a short one.
 set sram_ports {}
 foreach entry $::sram_clock_pins {
   lassign $entry sram_pin root_name
@@ -222,7 +221,7 @@ foreach entry $::sram_clock_pins {
       $buffer swapMaster [[ord::get_db] findMaster $master]
       estimate_parasitics -placement
       set trial [sram_lead $sram $port $neighbours]
-      if {abs($trial - $planned_lead) < abs($lead - $planned_lead)} {
+      if {($trial >= 0.62 || $trial > $lead) && abs($trial - $planned_lead) < abs($lead - $planned_lead)} {
         set lead $trial
         set chosen $master
       }
@@ -305,75 +304,7 @@ proc hold_census {label} {
     puts [format "  %-28s %5d  worst %7.3f ns" $key {*}$value]
   }
 }
-hold_census "before the partition clocks are balanced"
 
-# Partition clock pins
-# The tree builder balances each partition by the insertion of its timing
-# view, which is the latest flop's, so the partitions' flops came about 0.4 ns
-# ahead of the top's and their outputs took hundreds of hold buffers. Each
-# partition's clk pin gets delay cells, beside the pin, until the pin's
-# arrival plus the partition's mean insertion is within 50 ps of the mean of
-# the top's own flops.
-proc top_flop_mean {} {
-  set arrivals {}
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      lappend arrivals [clock_arrival [get_full_name $pin]]
-    }
-  }
-  return [mean $arrivals]
-}
-
-set source [open $::env(TOP_LANE_INSERTION)]
-if {![regexp {^clk ([0-9.]+)} [read $source] -> lane_insertion]} {
-  error "No mean clock insertion in $::env(TOP_LANE_INSERTION)."
-}
-close $source
-set clearance [ord::microns_to_dbu 6.0]
-foreach lane [get_cells -filter "ref_name == dbs_lane" *] {
-  set name [get_full_name $lane]
-  set pin [[sta::sta_to_db_inst $lane] findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set x [expr {$pin_x - $clearance}]
-  set offset [expr {[clock_arrival $name/clk] + $lane_insertion - [top_flop_mean]}]
-  set before $offset
-  set loads [list $pin]
-  set count 0
-  while {$offset < -0.05 && $count < 8} {
-    set net [[lindex $loads 0] getNet]
-    # the longest delay that stays within 50 ps past the mean, else the nearest
-    set best {}
-    set nearest {}
-    foreach master $::delay_masters {
-      set cell [insert_delay $net $loads $master ${name}_clock_delay_$count $x $pin_y]
-      estimate_parasitics -placement
-      set trial [expr {[clock_arrival $name/clk] + $lane_insertion - [top_flop_mean]}]
-      remove_delay $cell
-      if {$trial <= 0.05 && (![llength $best] || $trial > [lindex $best 0])} {
-        set best [list $trial $master]
-      }
-      if {![llength $nearest] || abs($trial) < abs([lindex $nearest 0])} {
-        set nearest [list $trial $master]
-      }
-    }
-    if {![llength $best]} {
-      set best $nearest
-    }
-    lassign $best trial master
-    if {abs($trial) >= abs($offset)} {
-      break
-    }
-    set cell [insert_delay $net $loads $master ${name}_clock_delay_$count $x $pin_y]
-    set loads [list [$cell findITerm A]]
-    set offset $trial
-    incr count
-  }
-  estimate_parasitics -placement
-  puts [format "Partition clock: %s/clk with %d delay cells, flops' mean %.3f ns against the top's, %.3f before" \
-    $name $count $offset $before]
-}
-detailed_placement
-estimate_parasitics -placement
 hold_census "before repair"
 
 # Repair with both corners
@@ -449,7 +380,7 @@ foreach entry $sram_ports {
     $buffer swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
     set trial [sram_lead $sram $port $neighbours]
-    if {abs($trial - $planned_lead) < abs($lead - $planned_lead)} {
+    if {($trial >= 0.62 || $trial > $lead) && abs($trial - $planned_lead) < abs($lead - $planned_lead)} {
       set lead $trial
       set chosen $master
     }
@@ -521,6 +452,7 @@ if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*v
 foreach cell [get_cells -filter "ref_name == dbs_lane" *] {
   set name [get_full_name $cell]
   set arrival [clock_arrival $name/clk]
+  set lane_insertion [lane_insertion [get_property [get_pins $name/clk] slew_max]]
   puts [format "Clock: %s/clk at %.3f ns, flops at %.3f ns on the mean insertion of %.3f ns (%.3f on the view's latest), against the mean of %.3f ns" \
     $name $arrival [expr {$arrival + $lane_insertion}] $lane_insertion [expr {$arrival + $insertion}] [dict get $means clk]]
   if {abs($arrival + $lane_insertion - [dict get $means clk]) > 0.1} {

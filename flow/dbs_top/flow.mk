@@ -36,8 +36,8 @@ TOP_SECTION_END_cts = Routing
 TOP_SECTION_END_route = Finishing
 TOP_HOOKS_layout = $(addprefix flow/dbs_top/, outline.tcl scan.tcl macro_place.tcl pins.tcl pdn.tcl \
   chains.tcl connect.tcl) $(wildcard flow/common/*.tcl)
-TOP_HOOKS_cts = flow/dbs_top/sram_clock.tcl flow/dbs_top/cts.tcl $(TOP_VIEWS)/dbs_lane_slow.insertion
-TOP_HOOKS_route = flow/dbs_top/antenna.tcl
+TOP_HOOKS_cts = $(addprefix flow/dbs_top/, clock_pins.tcl clock_levels.tcl clock_balance.tcl scan_order.tcl cts.tcl) $(TOP_VIEWS)/dbs_lane_slow.insertion
+TOP_HOOKS_route = flow/dbs_top/global_route.tcl flow/dbs_top/antenna.tcl
 TOP_HOOKS_final = flow/dbs_top/final.tcl
 TOP_RESULTS_synth = *
 TOP_RESULTS_layout = [2-6]_*

@@ -144,7 +144,74 @@ while {[gets $report line] >= 0} {
 close $report
 puts "repair: [dict size $near_limit] gates within 10% of an antenna limit"
 
-set found [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+# Partition clocks on the sign-off parasitics
+# The tree stage balanced each partition's flops against the top's on
+# placement estimates. Here each partition whose flops are more than 50 ps
+# off the top's mean is counted, and its run's delay cells, or the register
+# tree's, take other masters further down.
+source $::env(TOP_FLOW_DIR)/clock_levels.tcl
+set lanes [lmap cell [get_cells -filter "ref_name == dbs_lane" *] { get_full_name $cell }]
+set lane_misses 0
+dict for {lane offset} [lane_offsets $lanes] {
+  puts [format "repair: %s flops %.3f ns from the top's mean" $lane $offset]
+  if {abs($offset) > 0.05} {
+    incr lane_misses
+  }
+}
+
+# Other masters for the register tree's root delay cells, for the latest
+# partition, then for each run's delay cells, for its own partition. They
+# keep the routed nets' parasitics, which new cells would not have. A change
+# that gains under 5 ps is not made, and the masters go back until the cells
+# as they stand have been noted.
+set delay_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+proc latest_lane_offset {lanes} {
+  return [tcl::mathfunc::max {*}[dict values [lane_offsets $lanes]]]
+}
+proc best_masters {cells masters measure} {
+  set swaps [dict create]
+  foreach cell $cells {
+    set original [[$cell getMaster] getName]
+    set chosen $original
+    set best [{*}$measure]
+    foreach master $masters {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      set trial [{*}$measure]
+      if {abs($trial) < abs($best) - 0.005} {
+        set best $trial
+        set chosen $master
+      }
+    }
+    $cell swapMaster [[ord::get_db] findMaster $chosen]
+    if {$chosen ne $original} {
+      dict set swaps $cell [list $original $chosen]
+    }
+  }
+  return $swaps
+}
+set clock_swaps [dict create]
+if {$lane_misses} {
+  set register_delays [lmap inst [$block getInsts] {
+    expr {[string match clk_register_delay_* [$inst getName]] ? $inst : [continue]}
+  }]
+  set swaps [best_masters $register_delays $delay_masters [list latest_lane_offset $lanes]]
+  foreach lane $lanes {
+    set cells [lmap inst [$block getInsts] {
+      expr {[string match ${lane}_clock_delay_* [$inst getName]] ? $inst : [continue]}
+    }]
+    set swaps [dict merge $swaps [best_masters $cells $delay_masters [list lane_offset_of $lane]]]
+  }
+  dict for {lane offset} [lane_offsets $lanes] {
+    puts [format "repair: %s flops %.3f ns from the top's mean with %d delay cells on other masters" \
+      $lane $offset [dict size $swaps]]
+  }
+  dict for {cell masters} $swaps {
+    $cell swapMaster [[ord::get_db] findMaster [lindex $masters 0]]
+    dict set clock_swaps $cell [lindex $masters 1]
+  }
+}
+
+set found [list "partition clock delay cells" [dict size $clock_swaps] slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
   fanout [sta::max_fanout_violation_count] "clock fanout" $crowded "clock slew" $slow_edges \
   "gates near the antenna limit" [dict size $near_limit] "hold endpoints" [sta::endpoint_violation_count min] "setup endpoints" [sta::endpoint_violation_count max]]
 puts "repair: found [join [lmap {label count} $found {format "%d %s" $count $label}] {, }]"
@@ -163,6 +230,11 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# The delay cells' new masters, chosen above
+dict for {cell master} $clock_swaps {
+  $cell swapMaster [[ord::get_db] findMaster $master]
+}
 global_route -start_incremental
 
 # Clock fanout

@@ -13,34 +13,11 @@ if {[$block getName] ne $design} {
   error "the database holds [$block getName], not $design"
 }
 
-# Cut resistances
-# The flow's RC settings leave Via1 to Via4 at a tenth of the technology LEF's
-# 20 ohm per cut in the database. We put back the LEF's figures, as sign-off
-# extracts with them.
-set layer ""
-set source [open $::env(HANDOFF_TECH_LEF)]
-foreach line [split [read $source] "\n"] {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-    set layer [[ord::get_db_tech] findLayer $name]
-  } elseif {[regexp {^\s*END\s} $line]} {
-    set layer ""
-  } elseif {[regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]
-            && $layer ne "" && $layer ne "NULL" && [$layer getType] eq "CUT"} {
-    $layer setResistance $ohms
-    puts "Cut [$layer getName]: $ohms ohm"
-  }
-}
-close $source
-
 # Parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
-set scale $::env(HANDOFF_CAP_[string toupper $corner])
-if {$scale != 1.0} {
-  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
-}
+source $::env(PROJECT_ROOT)/flow/common/signoff_rc.tcl
 set spef $out/${design}_$corner.spef
-write_spef $spef
+extract_signoff_rc $::env(HANDOFF_TECH_LEF) $::env(HANDOFF_RCX_RULES) \
+  $::env(HANDOFF_CAP_[string toupper $corner]) $spef
 
 # Timing from the flow's SDC without its input drivers, because
 # write_timing_model folds the clock port's driver into every arc. Sourced
