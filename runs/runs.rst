@@ -346,3 +346,23 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0
      - 601,091 (no cell changed)
      - f87289a (started at edff853)
+   * - tree-1
+     - ``dbs_top``
+     - the rebuilt tree stage on release 1.0's placement and views, then global route with the platform's layer RC; its hold repair stalled and was stopped
+     - +0.04 (tree stage, estimates)
+     - 
+     - -0.082 at global route against a 0.1 margin (stalled)
+     - 0
+     - not routed
+     - not counted
+     - not committed: a draft of 69d4e7d's tree stage with a clock wire R of 1.0 ohm/um, without the half-way buffer for late leaves and with the platform's global route RC
+   * - tree-2
+     - ``dbs_top``
+     - the committed flow from the floorplan, with the partition's views from sign-off's extraction, through global route
+     - +0.037 (global route, estimates)
+     - 0
+     - +0.087 at global route (estimates)
+     - 0
+     - not routed
+     - 569,898 (own count of core cells at global route)
+     - 69d4e7d
