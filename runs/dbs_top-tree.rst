@@ -1,7 +1,7 @@
 The top's clock tree stage rebuilt (tree-1, tree-2)
 ===================================================
 
-Release 1.0's top clocked its own flops 4.4 ns after the port through 32 to 38 cells, and ran the partitions' flops up to 0.4 ns ahead of them (the diagnosis record). The tree stage is rebuilt here at its causes. Both runs stop at global route, as the stage's ideas are judged there before routing. Neither has been routed or signed off, so release 1.0 stays the signed-off result.
+Release 1.0's top clocked its own flops 4.4 ns after the port through 32 to 38 cells, and ran the partitions' flops up to 0.4 ns ahead of them (the diagnosis record). The tree stage is rebuilt here at its causes. Both runs were judged at global route, and tree-2 was then routed and read flat. Neither has been through the repair rounds or signed off, so release 1.0 stays the signed-off result.
 
 What changed
 ------------
@@ -93,7 +93,52 @@ tree-1 ran global route with the platform's layer RC. Its hold repair found 213 
 
 The top's flops still spread 0.59 ns on the estimates (0.47 ns from the 1st to the 99th percentile). The late end is four leaves of SRAM read-data capture flops in the 80 um channel between ``u_fifo0`` and ``u_fifo1`` on the west edge: each leaf buffer takes 0.32 ns from a slow edge on its long input net, and no earlier tap nearby, straight or through a buffer, brought them nearer. ``u_lane3`` ended 0.15 ns early after the hold repair and the SRAM branches moved the top's mean; the repair rounds' master swaps are meant to take that out on the sign-off parasitics.
 
+Routed, and read flat
+---------------------
+
+tree-2 was then routed (``make dbs_top-final``): detailed routing ended with 0 violations after the flow's antenna rounds. The final report stopped on its own SPEF (STA-1670), and sign-off's extraction found 20 nets without parasitics. Both came from names. The balance cells' names kept the backslashes of the instance names that they were made from, which SPEF can't read, and each clock run's buffer gave its output net its own name, which a netlist can't hold twice. Both are fixed in the flow (``clock_balance.tcl``), which needs the tree stage to run again.
+
+To read the clock balance on this layout anyway, a copy of its database with only those 142 nets and cells renamed (``tree2fix``, not a flow result) went through sign-off's extraction (``--only parasitics``) and flat timing with lane-close's sign-off netlist and parasitics, from the release 1.0 run. No repair round had run, so hold at the top is the global route stage's.
+
+.. list-table:: Flat timing, both levels
+   :header-rows: 1
+
+   * - 
+     - Release 1.0 (release run)
+     - tree-2 routed (renamed copy, no repair rounds)
+   * - Setup WNS, slow
+     - +0.310 ns
+     - +0.495 ns
+   * - Hold WNS, slow and fast
+     - +0.106 ns, +0.011 ns
+     - +0.087 ns, +0.010 ns
+   * - Worst partition-edge hold, fast
+     - +0.014 ns
+     - +0.079 ns (``u_lane0`` output to ``u_readout``)
+   * - Top's flops and gates at slow, min to max (mean)
+     - 3.832 to 4.734 ns (4.425)
+     - 3.102 to 3.774 ns (3.299)
+   * - Partitions' means at slow
+     - 4.029 to 4.286 ns
+     - 3.112 to 3.390 ns
+   * - Level means within, slow and fast
+     - 0.396 ns, 0.128 ns
+     - 0.278 ns, 0.129 ns
+
+::
+
+   clk arrivals     count   min ns   max ns  mean ns
+   top               4541    3.102    3.774    3.299
+   u_lane0           2978    3.114    3.569    3.310
+   u_lane1           2978    3.193    3.648    3.390
+   u_lane2           2978    2.969    3.424    3.166
+   u_lane3           2978    2.915    3.370    3.112
+   clk across levels: flops and clock gates from 2.915 to 3.774 ns (spread 0.859 ns), group means within 0.278 ns
+   FLAT TIMING PASS
+
+The insertion is 1.1 ns shorter than release 1.0's and flat timing passes at both corners, but the level means are still 0.28 ns apart at slow. ``u_lane2`` and ``u_lane3``, in the south arm, come 0.13 and 0.19 ns early and ``u_lane1`` 0.09 ns late: the tree stage had left the partitions at -0.15 to -0.02 ns on its estimates, and where the rest of the difference comes from has not been traced. The repair rounds' master swaps on the sign-off parasitics are the step meant for this, and have not run. The top's own flops spread 0.67 ns, with the late end at the SRAM capture leaves above.
+
 Not done
 --------
 
-Neither run was routed, extracted or signed off, so the targets that sign-off and flat timing measure (level means, the top's insertion spread, hold buffers after the repair rounds, area and power) have no figure yet from the new flow. The repair rounds' master swaps, and the partitions' views at fast read through the same table, are untested. Flat timing at fast was not run.
+Neither run went through the repair rounds or a full sign-off run, so the targets measured there (hold buffers after the rounds, area, power, clock skew, and every release 1.0 result) have no figure yet from the new flow, and the flat figures above come from a renamed copy. The repair rounds' master swaps are untested. The top on the changed partition was not built.

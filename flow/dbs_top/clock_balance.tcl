@@ -278,7 +278,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
       set pin [tree_input $inst]
       lassign [$inst getLocation] x y
       lappend added [insert_delay [$pin getNet] [list $pin] $master \
-        [string map {. _ [ _ ] _} $name]_balance_$pass $x $y]
+        [string map {\\ {} . _ [ _ ] _} $name]_balance_$pass $x $y]
       continue
     }
     if {[dict exists $::tree_children $name]} {
@@ -297,7 +297,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
       if {[llength $sinks] && [llength $sinks] <= 4 && $early > 0.08 && $master ne ""} {
         lassign [$inst getLocation] x y
         lappend added [insert_delay [[tree_output $inst] getNet] $sinks $master \
-          [string map {. _ [ _ ] _} $name]_sinks_balance_$pass $x $y]
+          [string map {\\ {} . _ [ _ ] _} $name]_sinks_balance_$pass $x $y]
       }
     }
   }
@@ -355,7 +355,7 @@ foreach entry $::lane_clock_pins {
   foreach point $points index [lsearch -all $points *] {
     lassign $point x y
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${lane}_clock_run_$index]
-    set output [odb::dbNet_create $block ${lane}_clock_run_$index]
+    set output [odb::dbNet_create $block ${lane}_clock_run_${index}_out]
     $output setSigType CLOCK
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $output
