@@ -141,4 +141,4 @@ The insertion is 1.1 ns shorter than release 1.0's and flat timing passes at bot
 Not done
 --------
 
-Neither run went through the repair rounds or a full sign-off run, so the targets measured there (hold buffers after the rounds, area, power, clock skew, and every release 1.0 result) have no figure yet from the new flow, and the flat figures above come from a renamed copy. The repair rounds' master swaps are untested. The top on the changed partition was not built.
+Neither run went through the repair rounds or a full sign-off run, so the targets measured there (hold buffers after the rounds, area, power, clock skew, and every release 1.0 result) have no figure yet from the new flow, and the flat figures above come from a renamed copy. The repair rounds' master swaps are untested. The top on the changed partition was not built. There is no layout picture of tree-2, since its finish stage stopped before writing the GDS.
