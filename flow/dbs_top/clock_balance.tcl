@@ -101,52 +101,122 @@ proc learn_delays {cells} {
 }
 
 
-# Tries each delay master in front of every group of loads (a net, its loads
-# and a place) and keeps the one that brings the measured offset nearest zero
-# without passing it by more than 60 ps, or none if none brings it nearer.
-# Returns the new offset and the cells put in.
-proc trial_delay {groups name offset_proc} {
-  set offset [{*}$offset_proc]
-  set best {}
-  foreach master [dict keys $::delay_guess] {
-    set cells {}
-    foreach group $groups {
-      lassign $group net loads x y
-      lappend cells [insert_delay $net $loads $master ${name}_[llength $cells] $x $y]
-    }
-    estimate_parasitics -placement
-    set trial [{*}$offset_proc]
-    foreach cell $cells {
-      remove_delay $cell
-    }
-    puts [format "Clock delay trial: %s %s %.3f against %.3f" $name $master $trial $offset]
-    if {$trial < -0.06 && $offset > 0 || $trial > 0.06 && $offset < 0} {
-      continue
-    }
-    if {abs($trial) < abs($offset) && (![llength $best] || abs($trial) < abs([lindex $best 0]))} {
-      set best [list $trial $master]
-    }
-  }
-  if {![llength $best]} {
-    estimate_parasitics -placement
-    return [list $offset {}]
-  }
-  set master [lindex $best 1]
-  set cells {}
-  foreach group $groups {
-    lassign $group net loads x y
-    lappend cells [insert_delay $net $loads $master ${name}_[llength $cells] $x $y]
-  }
-  estimate_parasitics -placement
-  return [list [{*}$offset_proc] $cells]
-}
-
 # Register tree
 # The tree builder leaves the free flops' leaves and the gated branches up to
 # 0.7 ns apart at slow. Each pass delays the highest tree cells whose every
 # sink is early against the target by more than 80 ps, with one delay cell
 # beside the cell's input, until no cell qualifies.
 set clk_root [[$block findBTerm clk] getNet]
+
+# Far tree buffers
+# Beside the staging SRAMs the tree builder left buffers of the register tree
+# in the nearest free rows, up to 1.1 mm from every load that they drive, so
+# that one buf_16 drove five leaf buffers at the far end of a long wire with a
+# 0.75 ns edge, and those leaves came 0.3 ns after the rest. Each buffer whose
+# loads' centre lies more than 200 um from it moves to that centre, the
+# deepest first, and keeps the move if its flops' latest arrival comes at
+# least 10 ps sooner while the latest over all flops comes no later. A second
+# pass tries again the buffers whose move made a sibling's flops the latest.
+proc subtree_clock_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[is_tree_cell $inst] && [tree_input $inst] eq $pin} {
+      set output [[tree_output $inst] getNet]
+      if {$output ne "NULL"} {
+        lappend pins {*}[subtree_clock_pins $output]
+      }
+    } else {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc latest_of {pins} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    dict set arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+  }
+  set latest 0.0
+  foreach pin $pins {
+    if {[dict exists $arrivals $pin]} {
+      set latest [expr {max($latest, [dict get $arrivals $pin])}]
+    }
+  }
+  return $latest
+}
+proc load_centre {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach pin [[[tree_output $inst] getNet] getITerms] {
+    if {[$pin getInst] ne $inst} {
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set far_limit [ord::microns_to_dbu 200.0]
+set depths {}
+set nets [list [list $clk_root 0]]
+while {[llength $nets]} {
+  lassign [lindex $nets 0] net depth
+  set nets [lrange $nets 1 end]
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isInputSignal] || ![is_tree_cell $inst] || [tree_input $inst] ne $pin
+        || [[tree_output $inst] getNet] eq "NULL"} {
+      continue
+    }
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend depths [list $inst $depth]
+    }
+    lappend nets [list [[tree_output $inst] getNet] [expr {$depth + 1}]]
+  }
+}
+set moved_buffers 0
+foreach entry [concat [lsort -integer -decreasing -index 1 $depths] [lsort -integer -decreasing -index 1 $depths]] {
+  set inst [lindex $entry 0]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lassign [load_centre $inst] centre_x centre_y
+  set centre_x [expr {$centre_x - $width / 2}]
+  set centre_y [expr {$centre_y - $height / 2}]
+  if {abs($centre_x - $x) + abs($centre_y - $y) <= $far_limit} {
+    continue
+  }
+  set pins [subtree_clock_pins [[tree_output $inst] getNet]]
+  if {![llength $pins]} {
+    continue
+  }
+  set before [latest_of $pins]
+  set all_before [lindex [register_arrivals] end]
+  $inst setLocation $centre_x $centre_y
+  estimate_parasitics -placement
+  set after [latest_of $pins]
+  set all_after [lindex [register_arrivals] end]
+  if {$after < $before - 0.01 && $all_after <= $all_before + 0.001} {
+    incr moved_buffers
+    set result kept
+  } else {
+    $inst setLocation $x $y
+    estimate_parasitics -placement
+    set result "moved back"
+  }
+  puts [format "Clock balance: %s %.0f um from its loads' centre, its flops' latest %.3f to %.3f ns, all flops' %.3f to %.3f ns, %s" \
+    [$inst getName] [ord::dbu_to_microns [expr {abs($centre_x - $x) + abs($centre_y - $y)}]] $before $after \
+    $all_before $all_after $result]
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Clock balance: $moved_buffers far tree buffers moved to their loads"
 
 set arrivals [register_arrivals]
 set target [lindex $arrivals [expr {int(0.97 * ([llength $arrivals] - 1))}]]
@@ -311,7 +381,38 @@ for {set pass 0} {$pass < 8} {incr pass} {
   puts [format "Clock balance: pass %d, %d delay cells, flops from %.3f to %.3f ns, mean %.3f ns" \
     $pass [llength $added] [lindex $arrivals 0] [lindex $arrivals end] [mean $arrivals]]
 }
-puts "Clock balance: [llength $balance_cells] delay cells in the register tree"
+# A delay cell whose flops now come more than 40 ps past the target, such as
+# a sg13g2_buf_1 that drives one far flop at 0.2 ns where 0.1 ns was
+# learnt, takes the faster master that brings its latest flop nearest the
+# target.
+set trimmed 0
+foreach cell $balance_cells {
+  set pins [subtree_clock_pins [[tree_output $cell] getNet]]
+  set latest [latest_of $pins]
+  if {$latest <= $target + 0.04} {
+    continue
+  }
+  set original [[$cell getMaster] getName]
+  set chosen $original
+  set best $latest
+  foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set trial [latest_of $pins]
+    if {abs($trial - $target) < abs($best - $target)} {
+      set best $trial
+      set chosen $master
+    }
+  }
+  $cell swapMaster [[ord::get_db] findMaster $chosen]
+  estimate_parasitics -placement
+  if {$chosen ne $original} {
+    incr trimmed
+  }
+  puts [format "Clock balance: %s latest flop %.3f ns, %.3f ns past the target, %s to %s, latest %.3f ns" \
+    [$cell getName] $latest [expr {$latest - $target}] $original $chosen $best]
+}
+puts "Clock balance: [llength $balance_cells] delay cells in the register tree, $trimmed of them on faster masters"
 
 # Partition clock runs
 # Each partition's clk pin gets its own run of buffers from the clock port,
@@ -395,7 +496,8 @@ for {set round 0} {$round < 10} {incr round} {
     lassign [[$pin getInst] getLocation] x y
     lappend groups [list [$pin getNet] [list $pin] $x $y]
   }
-  lassign [trial_delay $groups clk_register_delay_$round latest_lane] latest cells
+  lassign [trial_delay $groups clk_register_delay_$round latest_lane \
+    [dict keys $::delay_guess] 1] latest cells
   if {![llength $cells]} {
     break
   }
@@ -408,7 +510,7 @@ foreach lane $::lanes {
   while {$count < 10 && [lane_offset_of $lane] < -0.05} {
     lassign [[$start getInst] getLocation] x y
     lassign [trial_delay [list [list [$start getNet] [list $start] $x $y]] ${lane}_clock_delay_$count \
-      [list lane_offset_of $lane]] offset cells
+      [list lane_offset_of $lane] [dict keys $::delay_guess] 1] offset cells
     if {![llength $cells]} {
       break
     }

@@ -1,5 +1,86 @@
 # Clock arrivals of both levels as the top's flow reads them
 
+# Puts a cell of the given master between a net and the given loads of it,
+# at the place given, and returns the cell. The cell and its output net need
+# names of their own, since a netlist can't give one name to both.
+proc insert_delay {net loads master name x y} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType [$net getSigType]
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $output
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $output
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# Takes a cell of insert_delay out again and joins its loads to its input net.
+proc remove_delay {cell} {
+  set net [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach pin [$output getITerms] {
+    if {[$pin getInst] ne $cell} {
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+
+# Tries each delay master in front of every group of loads (a net, its loads
+# and a place) and keeps the one that brings the measured offset nearest zero
+# without passing it by more than 60 ps, or none if none brings it nearer.
+# With estimate set, the parasitics are estimated from placement after each
+# change; without it, the parasitics read from a file stay, and the new cells'
+# short nets have none. Returns the new offset and the cells put in.
+proc trial_delay {groups name offset_proc masters estimate} {
+  set offset [{*}$offset_proc]
+  set best {}
+  foreach master $masters {
+    set cells {}
+    foreach group $groups {
+      lassign $group net loads x y
+      lappend cells [insert_delay $net $loads $master ${name}_[llength $cells] $x $y]
+    }
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+    set trial [{*}$offset_proc]
+    foreach cell $cells {
+      remove_delay $cell
+    }
+    puts [format "Clock delay trial: %s %s %.3f against %.3f" $name $master $trial $offset]
+    if {$trial < -0.06 && $offset > 0 || $trial > 0.06 && $offset < 0} {
+      continue
+    }
+    if {abs($trial) < abs($offset) && (![llength $best] || abs($trial) < abs([lindex $best 0]))} {
+      set best [list $trial $master]
+    }
+  }
+  if {![llength $best]} {
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+    return [list $offset {}]
+  }
+  set master [lindex $best 1]
+  set cells {}
+  foreach group $groups {
+    lassign $group net loads x y
+    lappend cells [insert_delay $net $loads $master ${name}_[llength $cells] $x $y]
+  }
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  return [list [{*}$offset_proc] $cells]
+}
+
 # Clock arrival at a pin, latest over the corners (the slow one), in ns
 proc clock_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]

@@ -43,7 +43,9 @@ proc sram_lead {sram port neighbours} {
 
 # Taps: the root net and the output of every buffer of the tree ahead of the
 # clock gates, with the arrival at the net's driver. The SRAM branches that
-# are already built are no taps.
+# are already built are no taps, nor the nets of the balance's delay cells and
+# other cells weaker than sg13g2_buf_8: a tap's new wire, up to half a
+# millimetre, slowed every flop behind a sg13g2_buf_2 by over 0.1 ns.
 proc tree_taps {root} {
   set taps [list [list $root 0.0]]
   set nets [list $root]
@@ -59,7 +61,9 @@ proc tree_taps {root} {
       }
       set output [$inst findITerm X]
       if {[$output getNet] ne "NULL"} {
-        lappend taps [list [$output getNet] [clock_arrival [$inst getName]/X]]
+        if {[[$inst getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
+          lappend taps [list [$output getNet] [clock_arrival [$inst getName]/X]]
+        }
         lappend nets [$output getNet]
       }
     }
@@ -69,39 +73,6 @@ proc tree_taps {root} {
 
 # Delay cells, tried in turn wherever a branch needs more delay
 set ::delay_masters {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
-
-# Puts a cell of the given master between a net and the given loads of it,
-# at the place given, and returns the cell. The cell and its output net need
-# names of their own, since a netlist can't give one name to both.
-proc insert_delay {net loads master name x y} {
-  set block [ord::get_db_block]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType [$net getSigType]
-  foreach pin $loads {
-    $pin disconnect
-    $pin connect $output
-  }
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $output
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  return $cell
-}
-
-# Takes a cell of insert_delay out again and joins its loads to its input net.
-proc remove_delay {cell} {
-  set net [[$cell findITerm A] getNet]
-  set output [[$cell findITerm X] getNet]
-  foreach pin [$output getITerms] {
-    if {[$pin getInst] ne $cell} {
-      $pin disconnect
-      $pin connect $net
-    }
-  }
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $output
-}
 
 # Adds delay between a net and some of its loads, one cell at a time, each the
 # master that brings the measured lead nearest the plan, until the lead is

@@ -146,9 +146,9 @@ puts "repair: [dict size $near_limit] gates within 10% of an antenna limit"
 
 # Partition clocks on the sign-off parasitics
 # The tree stage balanced each partition's flops against the top's on
-# placement estimates. Here each partition whose flops are more than 50 ps
-# off the top's mean is counted, and its run's delay cells, or the register
-# tree's, take other masters further down.
+# placement estimates, and the routed runs came out up to 0.23 ns faster than
+# those estimates, by partition. Here each partition whose flops are more
+# than 50 ps off the top's mean is counted, and mended further down.
 source $::env(TOP_FLOW_DIR)/clock_levels.tcl
 set lanes [lmap cell [get_cells -filter "ref_name == dbs_lane" *] { get_full_name $cell }]
 set lane_misses 0
@@ -159,17 +159,22 @@ dict for {lane offset} [lane_offsets $lanes] {
   }
 }
 
-# Other masters for the register tree's root delay cells, for the latest
-# partition, then for each run's delay cells, for its own partition. They
-# keep the routed nets' parasitics, which new cells would not have. A change
-# that gains under 5 ps is not made, and the masters go back until the cells
-# as they stand have been noted.
+# Cells as they stand, to find what the repair changed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Other masters keep the routed nets' parasitics; a change that gains under
+# 5 ps is not made. New delay cells go beside the cell that they feed, each
+# tried with every master and measured, and their short nets read without
+# parasitics here.
 set delay_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 proc latest_lane_offset {lanes} {
   return [tcl::mathfunc::max {*}[dict values [lane_offsets $lanes]]]
 }
 proc best_masters {cells masters measure} {
-  set swaps [dict create]
+  set swaps 0
   foreach cell $cells {
     set original [[$cell getMaster] getName]
     set chosen $original
@@ -184,34 +189,76 @@ proc best_masters {cells masters measure} {
     }
     $cell swapMaster [[ord::get_db] findMaster $chosen]
     if {$chosen ne $original} {
-      dict set swaps $cell [list $original $chosen]
+      incr swaps
+      puts "repair: [$cell getName] from $original to $chosen"
     }
   }
   return $swaps
 }
-set clock_swaps [dict create]
-if {$lane_misses} {
-  set register_delays [lmap inst [$block getInsts] {
-    expr {[string match clk_register_delay_* [$inst getName]] ? $inst : [continue]}
+# Loads of the clock port's net that start the register tree (with the
+# staging SRAMs' branches that hang there, so that their leads stay), or one
+# partition's run
+proc clock_starts {pattern excludes} {
+  set starts {}
+  foreach pin [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+    set name [[$pin getInst] getName]
+    set excluded 0
+    foreach exclude $excludes {
+      if {[string match $exclude $name]} {
+        set excluded 1
+      }
+    }
+    if {[$pin isInputSignal] && [string match $pattern $name] && !$excluded} {
+      lassign [[$pin getInst] getLocation] x y
+      lappend starts [list [$pin getNet] [list $pin] $x $y]
+    }
+  }
+  return $starts
+}
+set clock_changes 0
+set round_tag [file tail $results]
+proc lane_cells {pattern} {
+  return [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match $pattern [$inst getName]] ? $inst : [continue]}
   }]
-  set swaps [best_masters $register_delays $delay_masters [list latest_lane_offset $lanes]]
+}
+# Each partition first takes the masters of its own delay cells that bring it
+# nearest the top's mean, faster ones too; a partition still late then
+# delays the register tree, by other masters of its root delay cells or a new
+# one; each partition then takes its delay cells' masters again, new delay
+# cells at its run's start while it is early by more than 50 ps, and last a
+# sg13g2_buf_8 for any of its run's buffers that brings it nearer by 5 ps.
+set swap_masters [concat {sg13g2_buf_1} $delay_masters {sg13g2_buf_8 sg13g2_buf_16}]
+if {$lane_misses} {
   foreach lane $lanes {
-    set cells [lmap inst [$block getInsts] {
-      expr {[string match ${lane}_clock_delay_* [$inst getName]] ? $inst : [continue]}
-    }]
-    set swaps [dict merge $swaps [best_masters $cells $delay_masters [list lane_offset_of $lane]]]
+    incr clock_changes [best_masters [lane_cells ${lane}_clock_delay_*] $swap_masters [list lane_offset_of $lane]]
+  }
+  incr clock_changes [best_masters [lane_cells clk_register_delay_*] $swap_masters [list latest_lane_offset $lanes]]
+  if {[latest_lane_offset $lanes] > 0.05} {
+    lassign [trial_delay [clock_starts * {*_clock_run_* u_lane*_clock_delay_*}] clk_register_delay_$round_tag \
+      [list latest_lane_offset $lanes] $delay_masters 0] latest cells
+    incr clock_changes [llength $cells]
+  }
+  foreach lane $lanes {
+    incr clock_changes [best_masters [lane_cells ${lane}_clock_delay_*] $swap_masters [list lane_offset_of $lane]]
+    for {set count 0} {$count < 3 && [lane_offset_of $lane] < -0.05} {incr count} {
+      lassign [trial_delay [clock_starts ${lane}_clock_* {}] ${lane}_clock_delay_${round_tag}_$count \
+        [list lane_offset_of $lane] $delay_masters 0] offset cells
+      if {![llength $cells]} {
+        break
+      }
+      incr clock_changes [llength $cells]
+    }
+    incr clock_changes [best_masters [lane_cells ${lane}_clock_run_*] {sg13g2_buf_8 sg13g2_buf_16} \
+      [list lane_offset_of $lane]]
   }
   dict for {lane offset} [lane_offsets $lanes] {
-    puts [format "repair: %s flops %.3f ns from the top's mean with %d delay cells on other masters" \
-      $lane $offset [dict size $swaps]]
-  }
-  dict for {cell masters} $swaps {
-    $cell swapMaster [[ord::get_db] findMaster [lindex $masters 0]]
-    dict set clock_swaps $cell [lindex $masters 1]
+    puts [format "repair: %s flops %.3f ns from the top's mean after %d clock delay changes" \
+      $lane $offset $clock_changes]
   }
 }
 
-set found [list "partition clock delay cells" [dict size $clock_swaps] slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+set found [list "partition clock delay changes" $clock_changes slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
   fanout [sta::max_fanout_violation_count] "clock fanout" $crowded "clock slew" $slow_edges \
   "gates near the antenna limit" [dict size $near_limit] "hold endpoints" [sta::endpoint_violation_count min] "setup endpoints" [sta::endpoint_violation_count max]]
 puts "repair: found [join [lmap {label count} $found {format "%d %s" $count $label}] {, }]"
@@ -223,18 +270,7 @@ if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
   exit
 }
 
-# Cells as they stand, to find what the repair changed
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
 remove_fillers
-
-# The delay cells' new masters, chosen above
-dict for {cell master} $clock_swaps {
-  $cell swapMaster [[ord::get_db] findMaster $master]
-}
 global_route -start_incremental
 
 # Clock fanout
@@ -363,10 +399,16 @@ dict for {name pin} $near_limit {
 }
 puts "repair: $index diodes beside gates near the antenna limit"
 
-# Slew, capacitance and hold
-# Flat timing across both levels read a top scan stitch at fast 51 ps worse
-# than the top's own sign-off did, so hold is repaired with 80 ps in hand.
+# Slew, capacitance, setup and hold
+# A routed base read a partition output's path to a crossbar clock gate 0.19
+# ns short on the sign-off parasitics, through cells that placement had sized
+# for a shorter wire, so setup is repaired here too, with 50 ps in hand. Flat
+# timing across both levels read a top scan stitch at fast 51 ps worse than
+# the top's own sign-off did, so hold is repaired with 80 ps in hand.
 repair_design -slew_margin 10 -cap_margin 10
+if {[sta::endpoint_violation_count max]} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+}
 repair_timing -hold -hold_margin 0.08
 
 # Only new and resized cells move in legalization. A buffer that the resizer
