@@ -138,7 +138,175 @@ To read the clock balance on this layout anyway, a copy of its database with onl
 
 The insertion is 1.1 ns shorter than release 1.0's and flat timing passes at both corners, but the level means are still 0.28 ns apart at slow. ``u_lane2`` and ``u_lane3``, in the south arm, come 0.13 and 0.19 ns early and ``u_lane1`` 0.09 ns late: the tree stage had left the partitions at -0.15 to -0.02 ns on its estimates, and where the rest of the difference comes from has not been traced. The repair rounds' master swaps on the sign-off parasitics are the step meant for this, and have not run. The top's own flops spread 0.67 ns, with the late end at the SRAM capture leaves above.
 
+tree-2 from an empty build folder, and its repair rounds (tree-2r)
+-----------------------------------------------------------------
+
+The committed flow of tree-2 with the name fixes (commit 5877f51) ran as ``make signoff`` in a clean clone on an empty build folder. Its partition database and tree stage came out as in the working build (the tree stage log gives the same figures as tree-2's rerun), and its finish stage, the final report and sign-off's extraction ran through with the fixed names. The run was stopped in the third repair round, because the master swaps of the repair rounds moved the partitions away from the top's mean instead of towards it, and it would have ended with the partitions up to 0.23 ns early:
+
+.. list-table:: Partitions' flops against the top's mean at slow, on the sign-off parasitics, as each repair round of tree-2r read them
+   :header-rows: 1
+
+   * - 
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+   * - Tree stage (estimates)
+     - -0.016
+     - -0.037
+     - -0.059
+     - -0.153
+   * - Routed base
+     - +0.037
+     - +0.110
+     - -0.113
+     - -0.156
+   * - After round 1's swaps
+     - -0.084
+     - -0.011
+     - -0.141
+     - -0.277
+   * - After round 2's swaps
+     - -0.037
+     - +0.014
+     - -0.094
+     - -0.230
+
+The swaps delayed the register tree's roots first, for the latest partition (``u_lane1``, whose run starts with a ``sg13g2_buf_1`` that takes 0.28 ns to drive the first ``sg13g2_buf_16``), and so moved every partition 0.12 ns earlier, and each run's single delay cell had no slower master that reached the rest. On the routed base, ``scripts/clock_arrivals.tcl`` reads the partitions' clk pins 0.03 to 0.23 ns sooner on sign-off's parasitics than on the placement estimates of the same database, by partition, while the top's flops come 0.17 ns sooner: the estimates can't place each run within 0.1 ns, and the repair rounds on the sign-off parasitics have to.
+
+tree-3: buffers far from their loads
+------------------------------------
+
+Beside the staging SRAMs the tree builder left register tree buffers in the nearest free rows: ``clkbuf_6_4_0_clk_regs`` stood 1,134 um from the centre of its six loads, so that one ``sg13g2_buf_16`` drove five leaf buffers at the far end of a long wire with a 0.75 ns edge, and each of those leaves took 0.32 ns. These were the late leaves of tree-2 that no other tap helped. The tree stage now moves every buffer of the register tree whose loads' centre lies more than 200 um away to that centre, the deepest first and in two passes, and keeps a move only if the latest flop under it comes 10 ps sooner and the latest of all flops no later. 10 of the 28 such buffers moved, and the latest flop before the balance came 0.235 ns sooner (3.060 against 3.295 ns). Passes and partition runs then left the flops from 2.782 to 3.030 ns on the estimates.
+
+At the end of the tree stage the flops spread 0.484 ns (3.285 to 3.769 ns), more than after the balance: a staging SRAM's clock buffer had taken the output of a balance delay cell (a ``sg13g2_buf_2``) as its tap, and its new wire of over 500 um slowed the whole branch behind that cell by about 0.12 ns, and a few ``sg13g2_buf_1`` delay cells in front of single far flops took 0.2 ns where 0.1 ns had been learnt. Routed and extracted, the base of tree-3 read setup -0.19 ns on a path from ``u_lane0``'s update output to a crossbar clock gate, through cells that placement had sized for a shorter wire, and its repair round brought the partitions from -0.173 to -0.006 ns to -0.015 to +0.014 ns. The round did not finish: the working copy of its script was changed while it ran.
+
+tree-4: taps, trimmed delay cells and repair rounds on the sign-off parasitics (commit 3bdb11c)
+-----------------------------------------------------------------------------------------------
+
+- **SRAM taps.** A staging SRAM's clock buffer taps only a net driven by a ``sg13g2_buf_8`` or ``_16``.
+- **Trimmed delay cells.** A balance delay cell whose latest flop comes more than 40 ps past the target takes the faster master (``sg13g2_buf_2``, ``_4`` or ``_8``) that brings it nearest the target: 30 of 93 did.
+- **Repair rounds.** Each partition first takes the masters of its own delay cells that bring it nearest the top's mean, faster ones too; a partition still late then delays the register tree's roots; each early partition then takes new delay cells at its run's start, and last a ``sg13g2_buf_8`` for any run buffer that brings it 5 ps nearer. New delay cells go beside the cell that they feed, and their short nets read without parasitics in the round. Setup is repaired in the round too, with 50 ps in hand, when any endpoint misses.
+
+.. list-table:: Tree stage at slow, placement estimates (end of the stage)
+   :header-rows: 1
+
+   * - 
+     - tree-2r
+     - tree-3
+     - tree-4
+   * - Top flops and gates, min to max
+     - 3.263 to 3.849 ns
+     - 3.285 to 3.769 ns
+     - 3.282 to 3.721 ns
+   * - Spread
+     - 0.586 ns
+     - 0.484 ns
+     - 0.439 ns
+   * - Mean
+     - 3.411 ns
+     - 3.432 ns
+     - 3.423 ns
+   * - Partitions' flops against the top's mean
+     - -0.153 to -0.016 ns
+     - -0.100 to -0.034 ns
+     - -0.065 to +0.005 ns
+   * - Tree-stage hold buffers
+     - 83 (1,355 um2)
+     - 74 (1,208 um2)
+     - 92 (1,502 um2)
+   * - Port hold delay cells
+     - 200
+     - 216
+     - 129
+   * - Global route
+     - 0 overflow
+     - 0 overflow, 13 hold buffers
+     - 0 overflow, 6 hold buffers
+
+In tree-4 the flops from the 1st to the 99th percentile lie within 0.236 ns (3.317 to 3.553 ns); the last 0.17 ns is the SRAM capture leaves between ``u_fifo0`` and ``u_fifo1``, whose branch now arrives 0.23 ns late at its leaves because the buffers that moved to them left a longer wire ahead.
+
+tree-4 routed (working build)
+-----------------------------
+
+tree-4 was then routed in the working build from its global route (``make dbs_top-final``, ``make dbs_top-repair``); its routed base is pictured in ``runs/dbs_top-tree4-layout.png`` (``flow/dbs_top/picture.py`` on its ``6_final.gds``). Its tree stage database has the same digest as the one of the release 1.1 run below, which started from an empty build folder at the same commit. Read on the routed base with sign-off's parasitics (``scripts/clock_arrivals.tcl``):
+
+.. list-table:: Routed base at slow, sign-off parasitics, before any repair round
+   :header-rows: 1
+
+   * - 
+     - Release 1.0 (top-close-3)
+     - tree-2r
+     - tree-4
+   * - Top flops and gates, min to max
+     - 4.018 to 4.692 ns
+     - 3.065 to 3.732 ns
+     - 3.055 to 3.457 ns
+   * - Spread (1st to 99th percentile)
+     - 0.674 ns
+     - 0.667 ns (0.564)
+     - 0.402 ns (0.319)
+   * - Mean
+     - 4.387 ns
+     - 3.254 ns
+     - 3.241 ns
+   * - Partitions' flops against the top's mean (repair round's reading)
+     - 
+     - -0.156 to +0.110 ns
+     - -0.050 to +0.046 ns
+   * - Setup and hold at slow (repair round's reading)
+     - 
+     - +0.40 ns, +0.05 ns
+     - +0.58 ns, +0.05 ns
+
+The first repair round found every partition within 50 ps of the top's mean and changed no clock delay cell; it upsized 11 drivers, gave 3 flops with a slow clock edge a leaf buffer and put in 5 hold buffers. Its result read setup -0.13 ns at slow on its own sign-off parasitics, on paths from ``u_readout.response_valid[0]`` to the readout buffers through a ``sg13g2_buf_1`` fanout buffer (``fanout16219``) that the round's ``repair_design`` had put on a 318 fF net on estimates. The second round swapped six clock delay cells (the partitions from -0.062 to +0.041 ns to -0.015 to -0.007 ns on its reading), upsized 3 drivers over their limits, ran ``repair_design`` (10 slew and 9 capacitance misses on estimates) and added 1 hold buffer, without needing the setup repair; the third round read setup +0.59 ns, hold +0.08 ns and the partitions at -0.007 to +0.010 ns, and found only one gate near the antenna limit.
+
+.. list-table:: tree-4 after two repair rounds (``repair2``), sign-off parasitics, working build
+   :header-rows: 1
+
+   * - 
+     - Release 1.0 (release run)
+     - tree-4, ``repair2``
+   * - Top's own flops and gates at slow, ``scripts/clock_arrivals.tcl``
+     - 4.018 to 4.692 ns (0.674)
+     - 3.082 to 3.542 ns (0.460); 3.082 to 3.471 ns (0.389) without the one flop behind a leaf buffer that the first round added
+   * - Flat timing, setup and hold at slow
+     - +0.310 ns, +0.106 ns
+     - +0.640 ns, +0.131 ns (FLAT TIMING PASS)
+   * - Flat timing, hold at fast
+     - +0.011 ns
+     - +0.010 ns, inside ``u_lane0`` on a scan path (FLAT TIMING PASS)
+   * - Worst partition-edge hold at fast
+     - +0.014 ns
+     - +0.113 ns (``u_lane3`` output to ``u_readout``)
+   * - Group means at slow: top, ``u_lane0`` to ``u_lane3``
+     - 4.425; 4.029 to 4.286 ns
+     - 3.322; 3.293, 3.300, 3.313, 3.291 ns
+   * - Level means within, slow and fast
+     - 0.396 ns, 0.128 ns
+     - 0.030 ns, 0.044 ns
+   * - Flops and gates of both levels, flat, slow
+     - 3.832 to 4.734 ns (0.902)
+     - 3.095 to 3.581 ns (0.486)
+
+::
+
+   B=build/dbs_top/results/ihp-sg13g2/dbs_top
+   CLOCK_ODB=$B/repair2/6_1_fill.odb CLOCK_VIEWS=build/dbs_top/views \
+     CLOCK_SPEF=build/signoff/dbs_top_repair2/parasitics/slow_1p08V_125C.spef \
+     openroad -exit -no_init -no_splash -threads 2 scripts/clock_arrivals.tcl
+   make flat-timing FLAT_SIGNOFF_TOP=build/signoff/dbs_top_repair2 CHECKS_WORK=$PWD/build/checks_r2
+
+The partition side of flat timing is the partition database, netlist and sign-off parasitics that tree-2r's clean clone built and signed off (SIGNOFF PASS) with release 1.0's partition flow, unchanged; both clean clones of this work gave its database the same digest. These figures come from the working build, not from a release run: the top was not signed off, the repair rounds had not ended (a fourth round was running when this was written), and the targets of hold cells, area and power were not counted on it.
+
+tree-5: late branches (not carried on)
+--------------------------------------
+
+The last 0.17 ns of tree-4's spread at the tree stage is the SRAM capture leaves between ``u_fifo0`` and ``u_fifo1``. tree-5 (tree-4's flow with the late-leaf step widened to the highest free tree cell whose every flop is late, so that a whole branch could move to an earlier tap; not committed) ran on the same placement. It found 15 such cells, all of them leaves, since each branch above them also drives a flop that is not late, and moved 7; the SRAM capture leaves again found no earlier tap nearby. The latest flop after the step stayed at 3.030 ns, and the fourth balance pass then put it at 3.164 ns. The run was stopped during the balance passes. The next step for these leaves is a tap of their own from higher up the tree, over the SRAM edge, which has not been tried.
+
 Not done
 --------
 
-Neither run went through the repair rounds or a full sign-off run, so the targets measured there (hold buffers after the rounds, area, power, clock skew, and every release 1.0 result) have no figure yet from the new flow, and the flat figures above come from a renamed copy. The repair rounds' master swaps are untested. The top on the changed partition was not built. There is no layout picture of tree-2, since its finish stage stopped before writing the GDS.
+- The release 1.1 run. ``make signoff`` at 3bdb11c in a clean clone on an empty build folder was started; its partition steps passed and its tree stage gave the digest of tree-4's, but it was stopped at the top's global route, since with a 51-minute tree stage and three or four repair rounds it could not end within the working session. It has to start early in a session of its own.
+- Sign-off of tree-4's top, its repair rounds to the end, scan shift, the antenna decks, the top on the changed partition, and the counts of hold cells, area and power.
+- The top's own spread after the repair rounds is 0.460 ns, over the 0.4 ns goal, because the round's leaf buffer for one flop with a slow clock edge puts that flop 0.07 ns after the rest; the SRAM capture leaves between ``u_fifo0`` and ``u_fifo1`` are the next 0.1 ns (tree-5).

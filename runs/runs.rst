@@ -366,3 +366,53 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - not routed
      - 569,898 (own count of core cells at global route)
      - 69d4e7d
+   * - tree-2r
+     - ``dbs_top``
+     - tree-2's flow with the name fixes as ``make signoff`` in a clean clone: routed, extracted, two repair rounds; stopped in the third, since the rounds' master swaps left the partitions up to 0.23 ns early
+     - +0.40 (routed base, sign-off parasitics, read by the repair round)
+     - 
+     - +0.05 (routed base, read by the repair round)
+     - 0
+     - 0 (routed)
+     - not counted
+     - 5877f51
+   * - tree-3
+     - ``dbs_top``
+     - tree-2r's placement; register tree buffers far from their loads moved to them; routed and extracted; its repair round stopped before writing its result
+     - -0.19 (routed base, sign-off parasitics: a partition output to a crossbar clock gate)
+     - 
+     - +0.04 (routed base, read by the repair round)
+     - 0
+     - 0 (routed)
+     - not counted
+     - not committed: 3bdb11c's tree stage without its SRAM tap rule and delay cell trim
+   * - tree-4
+     - ``dbs_top``
+     - tree-3 with the SRAM tap rule and the trimmed delay cells, through global route; the release 1.1 run's top flow
+     - +0.00 (tree stage, estimates)
+     - 
+     - +0.05 (tree stage, estimates)
+     - 0
+     - not routed here
+     - not counted
+     - 3bdb11c
+   * - tree-4r
+     - ``dbs_top``
+     - tree-4 routed in the working build (``make dbs_top-final``, ``make dbs_top-repair``); read flat after two repair rounds; not signed off, its rounds still running when recorded
+     - +0.640 (flat timing, slow, after two rounds)
+     - 0
+     - +0.131 slow, +0.010 fast (flat timing)
+     - 0
+     - not run
+     - not counted
+     - 3bdb11c
+   * - release-1.1 (stopped)
+     - all
+     - ``make signoff`` in a clean clone on an empty build folder; partition steps passed, tree stage with tree-4's digest; stopped at the top's global route for lack of session time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3bdb11c

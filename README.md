@@ -2,32 +2,30 @@
 
 Djembe-DBS is the Doppler beam sharpening grid processor of a zonal radar SoC. It takes range-Doppler spectra from four corner radars, maps every bin that passes its lane's tests to a cell of a 128 x 128 grid of stationary objects, adds the bin's magnitude into that cell with saturation, and reads the grid out on a 64-bit AXI4-Stream at the end of each frame. It is built in IHP SG13G2 at 120 MHz as a top level, `dbs_top`, and four copies of one hardened partition, `dbs_lane`, each holding one sensor lane and a quarter of the grid in two SRAM banks.
 
-The specification is in [doc/specification.rst](doc/specification.rst), the ports, packets and registers in [doc/interface.rst](doc/interface.rst), and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
+The specification is in [doc/specification.rst](doc/specification.rst), the ports, packets and registers in [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), what the chip integrator receives in [doc/integration.rst](doc/integration.rst), and the repository, its make targets, the outline and the project's stand-in checks in [doc/project.rst](doc/project.rst).
 
-![Top level after placement: the L around the safety controller's notch, partitions P0 and P1 in the west arm, P2 and P3 in the south arm, staging SRAMs on the west edge of the elbow](runs/dbs_top-place.png)
+<img src="runs/dbs_top-layout.png" alt="Top level routed (top-close-3, release 1.0): the L around the notch, partitions P0 and P1 in the west arm, P2 and P3 in the south arm, staging SRAMs on the west edge of the elbow" width="420">
 
 ## Status
 
-Release 1.0. One `make signoff`, run as one call in a clean clone on an empty build folder (the release run), rebuilt every level from the committed files, the accumulator change included, and every level gives SIGNOFF PASS and passes the release bars (`signoff run --release`):
+**Release 1.0 (commit 8fcfa3d) is the signed-off release.** Its `make signoff`, one call in a clean clone on an empty build folder, gave SIGNOFF PASS and passed the release bars at all four levels (`dbs_lane` 29 checks, `dbs_top` 30, `dbs_lane_eco` 30, `dbs_top_eco` 31), with every own check passing; its record is `runs/release-1.0.rst`. The figures below are that run's unless a row names another.
 
-| Level | Sign-off | Release bars |
-|---|---|---|
-| `dbs_lane`, the partition | SIGNOFF PASS, 29 checks | passed, 30 checks |
-| `dbs_top`, the top level | SIGNOFF PASS, 30 checks | passed, 31 checks |
-| `dbs_lane_eco`, the partition with the accumulator change | SIGNOFF PASS, 30 checks | passed, 31 checks |
-| `dbs_top_eco`, the top on the changed partition | SIGNOFF PASS, 31 checks | passed, 32 checks |
+**Release 1.1 is not made yet.** Main's top flow (commit 3bdb11c) rebuilds the top's clock tree stage and repair rounds at the causes recorded in `runs/dbs_top-tree-diagnosis.rst`; the partitions and RTL (frozen at bb294a9) are unchanged. In the working build (tree-4 in `runs/dbs_top-tree.rst`, flat timing with the partition that a clean clone of the same partition flow built), it gives:
 
-Every own check of the run passed as well, among them flat timing across both levels at slow and fast with the frozen and with the changed partition, scan shift through every chain of all four levels, the four-state reset runs and the stricter antenna deck on all three top-level GDS files. The release run began at commit edff853 and, before each step that reads them, took the commits up to f87289a, which changed only the changed partition's scripts, the flat timing script, the open items and documents; every step read the files of f87289a. Its record, with each step and figure, is in `runs/release-1.0.rst`.
+| Clock target (slow unless named) | Goal | Release 1.0 (release run) | tree-4 after two repair rounds, working build |
+|---|---|---|---|
+| Partitions' and top's `clk` flop means, flat timing | within 0.1 ns, slow and fast | 0.396 ns slow, 0.128 ns fast | 0.030 ns slow, 0.044 ns fast |
+| Top's own `clk` flops' spread, sign-off parasitics | at most 0.4 ns | 0.674 ns (4.018 to 4.692) | 0.460 ns (3.082 to 3.542); 0.402 ns on the routed base |
+| Both levels' flops and gates, flat timing | | 0.902 ns (3.832 to 4.734) | 0.486 ns (3.095 to 3.581) |
+| Flat timing, setup and hold | met | +0.310 ns, +0.106 ns slow; +0.011 ns fast | +0.640 ns, +0.131 ns slow; +0.010 ns fast |
+| Worst partition-edge hold, fast | met | +0.014 ns | +0.113 ns |
+| Hold cells, top's cell area, block power, sign-off | at most 672 cells; 601,091 um2; 132.4 mW; SIGNOFF PASS at all levels | 1,345 cells (21,662 um2); 601,091 um2; 132.4 mW; PASS | not measured; the top was not signed off |
 
-The partition database that the release run built is byte for byte lane-close's, the frozen partition that the accumulator change starts from, and the top's is top-close-3's. The accumulator change (the specification, Accumulator change) goes in as patches in `eco/` and a scripted change of that routed partition (lane-eco-3's flow): the new ceiling register's clock gate sits among its flops with its tap on the frozen clock tree chosen by timing, and the frozen check passes with 267 cells added and none removed, resized or moved. The top on the changed partition's views changes no cell of its own.
-
-Main now holds the next release's top flow, which release 1.0 did not use: a rebuilt clock tree stage (partitions on clock runs of their own from the port, a balanced register tree, the partition's insertion from sign-off's extraction, scan chains ordered by clock leaf after the tree) and master swaps of the partitions' clock delay cells in the repair rounds. It has reached the tree stage and global route only (tree-1 and tree-2 in `runs/dbs_top-tree.rst`): the top's flops sit 3.26 to 3.85 ns after the port instead of 4.32 to 5.13 ns on the estimates, global route ends with 307 hold buffers and delay cells instead of 1,170, and nothing overflows. Routed and read flat before any repair round, the level means are within 0.278 ns at slow (0.396 ns in release 1.0) and flat timing passes at both corners. It has not been routed or signed off, so every figure below is still release 1.0's, from its commit 8fcfa3d, and `make signoff` on main builds a top that has not been signed off.
-
-Still open, each in `signoff/pending` with its figure and cause: the partitions' flops run up to 0.396 ns ahead of the top's at slow in flat timing, against a goal of about 0.1 ns (the cause is traced, and the fix would change the signed-off top); and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case (below).
+A `make signoff` at 3bdb11c in a clean clone was started and stopped at the top's global route, since it could not end within the working session; a `make signoff` at 5877f51 (tree-2r) was stopped in its repair rounds, which moved the partitions away from the top's mean. Open items, each in `signoff/pending` with its figure and cause: the clock balance across levels and the top's clock spread (both pending the release 1.1 run), and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case.
 
 ## Targets and results
 
-Every figure names its run; "release run" is the `make signoff` of release 1.0. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
+Every figure names its run; "release run" is the `make signoff` of release 1.0 (commit 8fcfa3d), the signed-off release. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -60,56 +58,9 @@ Every figure names its run; "release run" is the `make signoff` of release 1.0. 
 | RTL line and branch coverage | 90% | partition 98.9% lines, 97.5% branches; top 99.1% lines, 98.1% branches | release run |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 86.7% and 80.0%, top 93.3% and 90.0% (passed); survivors listed in the mutants record | release run |
 
-## Outline and utilization
-
-| Level | Die (W x H, um) | Core (W x H, um) | Utilization | From |
-|---|---|---|---|---|
-| `dbs_lane` | 1,609.44 x 646.38 | 1,589.28 x 623.70 | 72.7% (sign-off); 54.0% after placement (floorplan check) | lane-close |
-| `dbs_top` | 4,342.56 x 2,714.04, an L | 4,322.40 x 2,691.36 (bounding box) | 46.1% of the bounding box (sign-off, top-close-3); 58.4% of the L without the notch (8,981,409 um2) with partitions and SRAMs, 11.3% of what they leave (floorplan check, top-close) | top-close, top-close-3 |
-
-Both outlines are held by the limits' die area goals. The channels between the partitions of each arm are 39.90 um wide and hold no cells (floorplan check, top-close).
-
-## RTL freeze
-
-The RTL is frozen at commit bb294a9, the last commit that changed `rtl/`. The closing run called for no RTL change. From here on an RTL change needs a reason from a report, a review finding or a failing test, recorded in `runs/`.
-
-## Layout
-
-| Partition, routed (lane-close) | Top, routed (top-close-3) |
-|---|---|
-| ![dbs_lane routed](runs/dbs_lane-layout.png) | ![dbs_top routed](runs/dbs_top-layout.png) |
-
-The partition is 1,609.44 x 646.38 um with its two bank SRAMs along the north edge and every signal pin on the west edge. The top is an L of 4,342.56 x 2,714.04 um (W = 1.6 H) around the notch at the north-east.
-
-## Repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | Self-checking top-level testbench |
-| `model/` | Python reference model and case generator |
-| `tests/cases/` | Generated testbench cases (inputs and expected grids) |
-| `flow/` | Constraints by mode and the OpenROAD-flow-scripts flow of each level |
-| `signoff/` | Sign-off configurations, locked limits and the list of open items |
-| `designs/` | Design descriptions read by the sign-off command |
-| `scripts/` | Own checks and generators |
-| `runs/` | Table of runs and a record of each run that decided something |
-| `doc/` | Specification, interface, design review, integration notes and pin order |
-| `eco/` | The accumulator change as patches to the RTL, model, testbench and cases |
-
 ## Tools
 
-The project needs these installed tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in slang front end), Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in `$PDK_ROOT`. `make model` also needs rumur, which it installs from Debian's packages when it is missing.
-
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command with `--record` on each, and then the project's own checks: the floorplan checks, the scan shift simulation through every chain, the four-state reset run, the update latency check, the flat timing across both levels with clock arrivals by level (and its run on a netlist whose partitions get no clock, which must fail), and the stricter antenna deck on both GDS files. It then builds the accumulator change on the partition just built (`make dbs_lane_eco-views`), signs it off with its frozen check, merge-stage slack, scan shift and four-state run of the patched RTL, builds and signs off the top on its views (`make dbs_top_eco`) with flat timing, scan shift and the antenna deck, and ends with `signoff run --release` on all four levels. It runs outside CI; the release run took 5 hours 39 minutes and passed all 32 steps. The top's flow runs beside the partition's sign-off run and own checks, and works from its own held copy of the partition's views.
-
-The accumulator change never touches the frozen sources. `make eco-sources` copies `rtl/`, `tb/`, `model/` and `tests/` into `build/eco/src` and applies the patches in `eco/`, and the changed levels' design files and sign-off configurations read that copy.
-
-`make handoff` writes the hand-off views of the changed partition and of the top built on it into `build/handoff/`: GDS, LEF, Liberty at slow, typical and fast, the netlist, SPEF at each corner and the SDC of the `func` and `shift` modes. It fails when a view is missing or empty. The integration notes ([doc/integration.rst](doc/integration.rst)) describe them, with the port budgets at the four placements and the pin order ([doc/pin_order.rst](doc/pin_order.rst), generated by `scripts/pin_order.tcl`). They were built from lane-eco-3 and top-eco-3, and the view check passed on both levels.
-
-Antennas rest on the stricter deck. The kit's antenna deck, which the sign-off command runs, evaluates diode presence once after every layer is joined, so a gate whose net reaches a diode only through a higher metal is judged against the with-diode ratio at every lower layer, and the router's own check passes it too. The sign-off command can't see that case. The project's stricter copy of the deck (`make antenna-strict-lane`, `make antenna-strict-top`) counts the diodes layer by layer and is the smallest stand-in for this item, beside the command's antenna and DRC checks. It is seen to fail on a sample gate under a 20 um plate (`make antenna-strict-sample`, in CI). Both antenna rows of `signoff/pending` stay open for that reason, whatever the stand-in finds.
-
-The update latency bound is checked by `scripts/update_latency.sh` (in CI), because its testbench probes inside the design, which the sign-off command's bench check refuses. `make model` runs the Murphi models of the update credits and the bank pipeline.
+The project needs these installed tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in slang front end), Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in `$PDK_ROOT`. `make model` also needs rumur, which it installs from Debian's packages when it is missing. The sign-off command can't see one antenna case, so the two antenna rows of `signoff/pending` begin with `tool:` and rest on the project's stricter copy of the kit's antenna deck; [doc/project.rst](doc/project.rst) says how, and what `make signoff` and `make handoff` build.
 
 ## Test command
 
