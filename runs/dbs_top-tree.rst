@@ -297,7 +297,39 @@ The first repair round found every partition within 50 ps of the top's mean and 
      openroad -exit -no_init -no_splash -threads 2 scripts/clock_arrivals.tcl
    make flat-timing FLAT_SIGNOFF_TOP=build/signoff/dbs_top_repair2 CHECKS_WORK=$PWD/build/checks_r2
 
-The partition side of flat timing is the partition database, netlist and sign-off parasitics that tree-2r's clean clone built and signed off (SIGNOFF PASS) with release 1.0's partition flow, unchanged; both clean clones of this work gave its database the same digest. These figures come from the working build, not from a release run: the top was not signed off, the repair rounds had not ended (a fourth round was running when this was written), and the targets of hold cells, area and power were not counted on it.
+The partition side of flat timing is the partition database, netlist and sign-off parasitics that tree-2r's clean clone built and signed off (SIGNOFF PASS) with release 1.0's partition flow, unchanged; both clean clones of this work gave its database the same digest. These figures come from the working build, not from a release run.
+
+The rounds ended after the fourth, which found nothing to repair, and the repair variant (from ``repair3``) was then run through the whole sign-off command (``signoff run signoff/dbs_top.toml``, without ``--record``), in the working build with the partition's sign-off report of tree-2r's clean clone:
+
+.. list-table:: tree-4's repair variant, sign-off, working build
+   :header-rows: 1
+
+   * - 
+     - Release 1.0 (release run)
+     - tree-4
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL: 30 checks passed, ``record`` failed
+   * - Setup at slow, hold at fast
+     - +0.461 ns, +0.080 ns
+     - +0.779 ns, +0.080 ns
+   * - Clock skew, port skew at the top
+     - 0.641 ns, 0.224 ns
+     - 0.438 ns, 0.194 ns
+   * - Standard-cell area of the top
+     - 601,091 um2
+     - 578,638 um2
+   * - Block power at the workload (clock network of the top)
+     - 132.4 mW
+     - 130.1 mW (22.9 mW)
+   * - Static IR drop
+     - 0.669%
+     - 0.20%
+   * - Hold buffers and delay cells at the top (``scripts/hold_cells.tcl``)
+     - 1,345 (21,662 um2)
+     - 248 (3,816 um2): 164 at input ports, 49 beside the SRAMs, 27 scan stitches, 4 partition edges, 4 other
+
+The ``record`` check compares the figures with the row that release 1.0's run recorded for ``dbs_top``, and three of them moved beyond its tolerance: the cell area (578,638 against 601,091 um2), setup (+0.779 against +0.461 ns) and the excepted endpoints (5,316 against 5,309). Only a release run with ``--record`` writes the new row, so the top is not signed off until the release 1.1 run. ``scripts/hold_cells.tcl`` counts the ``sg13g2_dlygate4sd*`` cells of the clock network (the register roots' and ``u_lane2``'s run delay cells among them) as "delay gates matching no pattern" rather than under their classes; they are not in the 248. Scan shift, the antenna decks, flat timing on the final variant and the top on the changed partition were not run on it.
 
 tree-5: late branches (not carried on)
 --------------------------------------
@@ -308,5 +340,5 @@ Not done
 --------
 
 - The release 1.1 run. ``make signoff`` at 3bdb11c in a clean clone on an empty build folder was started; its partition steps passed and its tree stage gave the digest of tree-4's, but it was stopped at the top's global route, since with a 51-minute tree stage and three or four repair rounds it could not end within the working session. It has to start early in a session of its own.
-- Sign-off of tree-4's top, its repair rounds to the end, scan shift, the antenna decks, the top on the changed partition, and the counts of hold cells, area and power.
+- A signed-off top: tree-4's sign-off passes every check but ``record``, which only a release run's ``--record`` settles; scan shift, the antenna decks, flat timing of the final variant and the top on the changed partition were not run on it.
 - The top's own spread after the repair rounds is 0.460 ns, over the 0.4 ns goal, because the round's leaf buffer for one flop with a slow clock edge puts that flop 0.07 ns after the rest; the SRAM capture leaves between ``u_fifo0`` and ``u_fifo1`` are the next 0.1 ns (tree-5).

@@ -12,14 +12,16 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 **Release 1.1 is not made yet.** Main's top flow (commit 3bdb11c) rebuilds the top's clock tree stage and repair rounds at the causes recorded in `runs/dbs_top-tree-diagnosis.rst`; the partitions and RTL (frozen at bb294a9) are unchanged. In the working build (tree-4 in `runs/dbs_top-tree.rst`, flat timing with the partition that a clean clone of the same partition flow built), it gives:
 
-| Clock target (slow unless named) | Goal | Release 1.0 (release run) | tree-4 after two repair rounds, working build |
+| Clock target (slow unless named) | Goal | Release 1.0 (release run) | tree-4, working build (flat: after two repair rounds; sign-off: after four) |
 |---|---|---|---|
 | Partitions' and top's `clk` flop means, flat timing | within 0.1 ns, slow and fast | 0.396 ns slow, 0.128 ns fast | 0.030 ns slow, 0.044 ns fast |
 | Top's own `clk` flops' spread, sign-off parasitics | at most 0.4 ns | 0.674 ns (4.018 to 4.692) | 0.460 ns (3.082 to 3.542); 0.402 ns on the routed base |
 | Both levels' flops and gates, flat timing | | 0.902 ns (3.832 to 4.734) | 0.486 ns (3.095 to 3.581) |
 | Flat timing, setup and hold | met | +0.310 ns, +0.106 ns slow; +0.011 ns fast | +0.640 ns, +0.131 ns slow; +0.010 ns fast |
 | Worst partition-edge hold, fast | met | +0.014 ns | +0.113 ns |
-| Hold cells, top's cell area, block power, sign-off | at most 672 cells; 601,091 um2; 132.4 mW; SIGNOFF PASS at all levels | 1,345 cells (21,662 um2); 601,091 um2; 132.4 mW; PASS | not measured; the top was not signed off |
+| Hold buffers and delay cells at the top (`scripts/hold_cells.tcl`) | at most 672 | 1,345 (21,662 um2) | 248 (3,816 um2) |
+| Top's standard-cell area, block power at the workload (sign-off) | at most 601,091 um2, 132.4 mW | 601,091 um2, 132.4 mW | 578,638 um2, 130.1 mW |
+| Top's sign-off: clock skew, setup, hold fast | | 0.641 ns, +0.461 ns, +0.080 ns; SIGNOFF PASS | 0.438 ns, +0.779 ns, +0.080 ns; every check passes but `record`, which compares with release 1.0's recorded row (cell area 22,454 um2 lower, setup 0.32 ns better, 7 more excepted endpoints), so SIGNOFF FAIL until a release run records its own row |
 
 A `make signoff` at 3bdb11c in a clean clone was started and stopped at the top's global route, since it could not end within the working session; a `make signoff` at 5877f51 (tree-2r) was stopped in its repair rounds, which moved the partitions away from the top's mean. Open items, each in `signoff/pending` with its figure and cause: the clock balance across levels and the top's clock spread (both pending the release 1.1 run), and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case.
 
