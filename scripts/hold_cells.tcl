@@ -298,13 +298,20 @@ proc added_by {name} {
 
 # Name patterns
 # Hold buffers of repair_timing are named holdN, the port hold delay cells
-# <endpoint>_hold_<round>. Delay cells of the clock network are counted apart.
+# <endpoint>_hold_<round>. Delay cells and buffers of the clock network are
+# counted apart, each name under one pattern: the partition runs' delay cells
+# carry one index from the tree stage and two from a repair round, and the
+# balance cells of a leaf take _balance_N after the leaf's name, once per pass.
 set hold_patterns {{^hold[0-9]+$} {_hold_[0-9]+$}}
 set clock_patterns [dict create \
-  "tree delay buffers (delaybuf_*)" {^delaybuf_[0-9]+_} \
-  "partition clock delay (*_clock_delay_*)" {^u_lane[0-3]_clock_delay_[0-9]+$} \
+  "tree delay buffers (delaybuf_*)" {^delaybuf_[0-9]+_(?!.*_balance_[0-9]+$)} \
+  "leaf balance delay (*_balance_*)" {_balance_[0-9]+$} \
+  "register root delay (clk_register_delay_*)" {^clk_register_delay_[0-9]+(_[0-9]+)*$} \
+  "partition clock runs (u_lane*_clock_run_*)" {^u_lane[0-3]_clock_run_[0-9]+$} \
+  "partition clock delay (u_lane*_clock_delay_*)" {^u_lane[0-3]_clock_delay_[0-9]+(_[0-9]+)*$} \
   "link root delay (sen*_clk_delay_*)" {^sen[0-3]_clk_delay_[0-9]+$} \
   "SRAM clock buffers (*_clock_buffer)" {_clock_buffer$} \
+  "SRAM clock delay (u_fifo*_clock_delay_*)" {^u_fifo[0-3]_.*_clock_delay_[0-9]+$} \
   "SRAM clock late delay (*_clock_late_*)" {_clock_late_[0-9]+$}]
 
 set classes {"scan stitch" "input port" "partition edge" SRAM other}
@@ -325,6 +332,9 @@ foreach inst [$block getInsts] {
   set clock_label ""
   dict for {label pattern} $clock_patterns {
     if {[regexp $pattern $name]} {
+      if {$clock_label ne ""} {
+        fail "$name matches both \"$clock_label\" and \"$label\""
+      }
       set clock_label $label
     }
   }
@@ -384,9 +394,9 @@ puts "Input port cells by port in their fan-in, one cell under each of its ports
 puts "Cells: [join [lmap {master count} $masters {format "%d %s" $count $master}] {, }]"
 puts ""
 puts "Clock network delay cells, counted apart"
-puts [format "%-40s %6s %10s %6s %6s %6s" pattern cells "area um2" tree route repair]
+puts [format "%-46s %6s %10s %6s %6s %6s" pattern cells "area um2" tree route repair]
 dict for {label row} $clock_counts {
-  puts [format "%-40s %6d %10.1f %6d %6d %6d" $label {*}[lmap key {cells area tree route repair} {dict get $row $key}]]
+  puts [format "%-46s %6d %10.1f %6d %6d %6d" $label {*}[lmap key {cells area tree route repair} {dict get $row $key}]]
 }
 if {[llength $delay_gates_elsewhere]} {
   puts "Delay gates matching no pattern: [join $delay_gates_elsewhere {, }]"
