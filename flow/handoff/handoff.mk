@@ -48,7 +48,7 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 
 .PHONY: handoff handoff-lane handoff-top handoff-check handoff-check-sample handoff-budgets \
-  handoff-chains handoff-pin-order
+  handoff-chains handoff-pin-order handoff-spef
 
 # Session settings shared by both levels
 handoff-lane handoff-top: export HANDOFF_TECH_LEF := $(HANDOFF_TECH_LEF)
@@ -183,3 +183,22 @@ handoff-pin-order:
 	PIN_ORDER_OUT=$(HANDOFF_WORK)/pin_order.rst PIN_ORDER_ODB=$(HANDOFF_TOP_FROM)/6_final.odb \
 	  PIN_ORDER_RUN="$(HANDOFF_TOP_RUN)" $(HANDOFF_OPENROAD) scripts/pin_order.tcl
 	mv $(HANDOFF_WORK)/pin_order.rst $(HANDOFF_PIN_ORDER)
+
+# Hand-off SPEF against the sign-off run's SPEF of the same corner, net by net
+# (total capacitance, each scaled by its file's C_UNIT), at both levels. The
+# sign-off folders are those of the levels whose views were handed off.
+HANDOFF_LANE_SIGNOFF ?= build/signoff/$(HANDOFF_LANE)
+HANDOFF_TOP_SIGNOFF ?= build/signoff/$(HANDOFF_TOP)
+
+handoff-spef:
+	@failed=0; \
+	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  corner=$${pair%%:*}; name=$${pair#*:}; \
+	  echo "handoff-spef: dbs_lane at $$corner"; \
+	  $(PYTHON) scripts/spef_compare.py $(HANDOFF_LANE_SIGNOFF)/parasitics/$$name.spef \
+	    $(HANDOFF_LANE_DIR)/dbs_lane_$$corner.spef || failed=1; \
+	  echo "handoff-spef: dbs_top at $$corner"; \
+	  $(PYTHON) scripts/spef_compare.py $(HANDOFF_TOP_SIGNOFF)/parasitics/$$name.spef \
+	    $(HANDOFF_TOP_DIR)/dbs_top_$$corner.spef || failed=1; \
+	done; \
+	exit $$failed
