@@ -329,16 +329,22 @@ The rounds ended after the fourth, which found nothing to repair, and the repair
      - 1,345 (21,662 um2)
      - 248 (3,816 um2): 164 at input ports, 49 beside the SRAMs, 27 scan stitches, 4 partition edges, 4 other
 
-The ``record`` check compares the figures with the row that release 1.0's run recorded for ``dbs_top``, and three of them moved beyond its tolerance: the cell area (578,638 against 601,091 um2), setup (+0.779 against +0.461 ns) and the excepted endpoints (5,316 against 5,309). Only a release run with ``--record`` writes the new row, so the top is not signed off until the release 1.1 run. ``scripts/hold_cells.tcl`` counts the ``sg13g2_dlygate4sd*`` cells of the clock network (the register roots' and ``u_lane2``'s run delay cells among them) as "delay gates matching no pattern" rather than under their classes; they are not in the 248. Scan shift, the antenna decks, flat timing on the final variant and the top on the changed partition were not run on it.
+The ``record`` check compares the figures with the row that release 1.0's run recorded for ``dbs_top``, and three of them moved beyond its tolerance: the cell area (578,638 against 601,091 um2), setup (+0.779 against +0.461 ns) and the excepted endpoints (5,316 against 5,309). Only a release run with ``--record`` writes the new row, so the top is not signed off until the release 1.1 run. ``scripts/hold_cells.tcl`` at 3bdb11c counted the ``sg13g2_dlygate4sd*`` cells of the clock network (the register roots' and ``u_lane2``'s run delay cells among them) as "delay gates matching no pattern" rather than under their classes; they are not in the 248. Commit 5d925a4 gives them rows of their own in its clock network table, and on this repair variant it leaves no delay gate unmatched: 93 leaf balance cells (1,187 um2), 6 register root delay cells, 20 partition clock run buffers, 4 partition clock delay cells, 15 tree delay buffers, 1 link root delay cell, 8 SRAM clock buffers and 1 SRAM clock delay cell. Scan shift, the antenna decks, flat timing on the final variant and the top on the changed partition were not run on it.
 
 tree-5: late branches (not carried on)
 --------------------------------------
 
 The last 0.17 ns of tree-4's spread at the tree stage is the SRAM capture leaves between ``u_fifo0`` and ``u_fifo1``. tree-5 (tree-4's flow with the late-leaf step widened to the highest free tree cell whose every flop is late, so that a whole branch could move to an earlier tap; not committed) ran on the same placement. It found 15 such cells, all of them leaves, since each branch above them also drives a flop that is not late, and moved 7; the SRAM capture leaves again found no earlier tap nearby. The latest flop after the step stayed at 3.030 ns, and the fourth balance pass then put it at 3.164 ns. The run was stopped during the balance passes. The next step for these leaves is a tap of their own from higher up the tree, over the SRAM edge, which has not been tried.
 
+The setup repair of a round
+---------------------------
+
+No round of tree-4 needed the setup repair in ``flow/dbs_top/repair.tcl``, so it was run once on purpose: a copy of the script with the round's "nothing to repair" exit taken out and the setup repair forced at a margin of 0.65 ns, run on ``repair3`` with its sign-off parasitics and four threads (not a flow run; the script copy is not committed). ``repair_timing -setup`` found 14 endpoints under the margin, resized 2 cells and read +0.70 ns afterwards, where the round had read +0.59 ns; the round then routed its 4 touched nets to 0 violations and wrote its result. So the call runs inside a round, after the round's other repairs, and its changes route; the flow's own condition for it (a setup miss on the sign-off parasitics) was not met in any round, and the copy's effect on sign-off's slack was not read.
+
 Not done
 --------
 
+- The release 1.1 run, made afterwards at 56bed5e, has its own record (``runs/release-1.1.rst``); the items below were open when this record was written.
 - The release 1.1 run. ``make signoff`` at 3bdb11c in a clean clone on an empty build folder was started; its partition steps passed and its tree stage gave the digest of tree-4's, but it was stopped at the top's global route, since with a 51-minute tree stage and three or four repair rounds it could not end within the working session. It has to start early in a session of its own.
 - A signed-off top: tree-4's sign-off passes every check but ``record``, which only a release run's ``--record`` settles; scan shift, the antenna decks, flat timing of the final variant and the top on the changed partition were not run on it.
 - The top's own spread after the repair rounds is 0.460 ns, over the 0.4 ns goal, because the round's leaf buffer for one flop with a slow clock edge puts that flop 0.07 ns after the rest; the SRAM capture leaves between ``u_fifo0`` and ``u_fifo1`` are the next 0.1 ns (tree-5).

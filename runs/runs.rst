@@ -416,3 +416,43 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 
      - 
      - 3bdb11c
+   * - release-1.1
+     - ``dbs_lane``
+     - ``make signoff`` from a clean clone, nothing pulled: partition to GDS, SIGNOFF PASS, release bars passed; the same database as lane-close (byte for byte as release 1.0's flow builds it)
+     - +0.082 (func output, sign-off)
+     - 0
+     - +0.038 fast (sign-off)
+     - 0
+     - 0
+     - 420,852
+     - 56bed5e
+   * - release-1.1
+     - ``dbs_top``
+     - ``make signoff`` from a clean clone, nothing pulled: top to GDS with release 1.1's tree stage, scan order and four repair rounds, SIGNOFF PASS, release bars passed; the same routed base as tree-4
+     - +0.779 (func, sign-off)
+     - 0
+     - +0.080 fast (sign-off)
+     - 0
+     - 0
+     - 578,638
+     - 56bed5e
+   * - release-1.1
+     - ``dbs_lane_eco``
+     - ``make signoff`` from a clean clone, nothing pulled: the accumulator change on the partition just built, SIGNOFF PASS, release bars passed; the same database as lane-eco-3 (byte for byte as release 1.0's flow builds it)
+     - +0.078 (func output, sign-off); ceiling path +0.637
+     - 0
+     - +0.039 fast (sign-off)
+     - 0
+     - 0
+     - 424,140 (267 cells added)
+     - 56bed5e
+   * - release-1.1
+     - ``dbs_top_eco``
+     - ``make signoff`` from a clean clone, nothing pulled: the top on the changed partition's views, SIGNOFF PASS, release bars passed
+     - +0.775 (func, sign-off)
+     - 0
+     - +0.080 fast (sign-off)
+     - 0
+     - 0
+     - 578,638 (no cell changed)
+     - 56bed5e

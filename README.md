@@ -4,30 +4,27 @@ Djembe-DBS is the Doppler beam sharpening grid processor of a zonal radar SoC. I
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, packets and registers in [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), what the chip integrator receives in [doc/integration.rst](doc/integration.rst), and the repository, its make targets, the outline and the project's stand-in checks in [doc/project.rst](doc/project.rst).
 
-<img src="runs/dbs_top-layout.png" alt="Top level routed (top-close-3, release 1.0): the L around the notch, partitions P0 and P1 in the west arm, P2 and P3 in the south arm, staging SRAMs on the west edge of the elbow" width="420">
+<img src="runs/dbs_top-layout.png" alt="Top level routed (release 1.1 run): the L around the notch, partitions P0 and P1 in the west arm, P2 and P3 in the south arm, staging SRAMs on the west edge of the elbow" width="420">
 
 ## Status
 
-**Release 1.0 (commit 8fcfa3d) is the signed-off release.** Its `make signoff`, one call in a clean clone on an empty build folder, gave SIGNOFF PASS and passed the release bars at all four levels (`dbs_lane` 29 checks, `dbs_top` 30, `dbs_lane_eco` 30, `dbs_top_eco` 31), with every own check passing; its record is `runs/release-1.0.rst`. The figures below are that run's unless a row names another.
+**Release 1.1 (commit 56bed5e) is the signed-off release; the previous release is 1.0 (commit 8fcfa3d).** Its `make signoff`, one call in a clean clone on an empty build folder with nothing pulled, ran 32 steps in 6 h 48 min with none failing, gave SIGNOFF PASS and passed the release bars at all four levels (`dbs_lane` 29 checks, `dbs_top` 30, `dbs_lane_eco` 30, `dbs_top_eco` 31), with every own check passing; its record is `runs/release-1.1.rst`. Release 1.1 changes the top's flow only (clock tree stage, scan order of chains 16 to 23, repair rounds on the sign-off parasitics); the partition databases are byte for byte those of release 1.0's flow and the RTL stays frozen at bb294a9.
 
-**Release 1.1 is not made yet.** Main's top flow (commit 3bdb11c) rebuilds the top's clock tree stage and repair rounds at the causes recorded in `runs/dbs_top-tree-diagnosis.rst`; the partitions and RTL (frozen at bb294a9) are unchanged. In the working build (tree-4 in `runs/dbs_top-tree.rst`, flat timing with the partition that a clean clone of the same partition flow built), it gives:
+Closed in release 1.1: the clock balance across levels (the partitions' and the top's `clk` flop means within 0.030 ns at slow and 0.044 ns at fast in flat timing). Open, each in `signoff/pending` with its figure and cause: the top's own clock spread (0.460 ns against 0.4 after three attempts; the SRAM capture leaves between `u_fifo0` and `u_fifo1` and one flop behind a repair round's leaf buffer), and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case.
 
-| Clock target (slow unless named) | Goal | Release 1.0 (release run) | tree-4, working build (flat: after two repair rounds; sign-off: after four) |
+| Release 1.1 target (slow unless named) | Goal | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Partitions' and top's `clk` flop means, flat timing | within 0.1 ns, slow and fast | 0.396 ns slow, 0.128 ns fast | 0.030 ns slow, 0.044 ns fast |
-| Top's own `clk` flops' spread, sign-off parasitics | at most 0.4 ns | 0.674 ns (4.018 to 4.692) | 0.460 ns (3.082 to 3.542); 0.402 ns on the routed base |
-| Both levels' flops and gates, flat timing | | 0.902 ns (3.832 to 4.734) | 0.486 ns (3.095 to 3.581) |
-| Flat timing, setup and hold | met | +0.310 ns, +0.106 ns slow; +0.011 ns fast | +0.640 ns, +0.131 ns slow; +0.010 ns fast |
-| Worst partition-edge hold, fast | met | +0.014 ns | +0.113 ns |
-| Hold buffers and delay cells at the top (`scripts/hold_cells.tcl`) | at most 672 | 1,345 (21,662 um2) | 248 (3,816 um2) |
-| Top's standard-cell area, block power at the workload (sign-off) | at most 601,091 um2, 132.4 mW | 601,091 um2, 132.4 mW | 578,638 um2, 130.1 mW |
-| Top's sign-off: clock skew, setup, hold fast | | 0.641 ns, +0.461 ns, +0.080 ns; SIGNOFF PASS | 0.438 ns, +0.779 ns, +0.080 ns; every check passes but `record`, which compares with release 1.0's recorded row (cell area 22,454 um2 lower, setup 0.32 ns better, 7 more excepted endpoints), so SIGNOFF FAIL until a release run records its own row |
-
-A `make signoff` at 3bdb11c in a clean clone was started and stopped at the top's global route, since it could not end within the working session; a `make signoff` at 5877f51 (tree-2r) was stopped in its repair rounds, which moved the partitions away from the top's mean. Open items, each in `signoff/pending` with its figure and cause: the clock balance across levels and the top's clock spread (both pending the release 1.1 run), and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case.
+| Partitions' and top's `clk` flop means, flat timing | within 0.1 ns, slow and fast | 0.396 ns slow, 0.128 ns fast | 0.030 ns slow, 0.044 ns fast (met) |
+| Top's own `clk` flops and gates, sign-off parasitics (`scripts/clock_arrivals.tcl`) | spread at most 0.4 ns | 0.674 ns (4.018 to 4.692) | 0.460 ns (3.082 to 3.542), missed; 0.402 ns on the routed base before the repair rounds |
+| Sign-off clock skew at the top; both levels' flops and gates in flat timing | | 0.641 ns; 0.902 ns (3.832 to 4.734) | 0.438 ns; 0.486 ns (3.095 to 3.581) |
+| Hold buffers and delay cells at the top (`scripts/hold_cells.tcl`) | at most half of 1,345 | 1,345 (21,662 um2) | 248 (3,816 um2), met |
+| Top's standard-cell area; block power at the workload | at most 601,091 um2; at most 132.4 mW | 601,091 um2; 132.4 mW | 578,638 um2; 130.1 mW (met) |
+| Flat hold at fast; worst partition-edge hold at fast | reported | +0.011 ns; +0.014 ns | +0.010 ns; +0.113 ns |
+| Release 1.0 results kept | SIGNOFF PASS at all levels, own checks, setup met at both tops, partitions unchanged | yes | yes: setup +0.779 ns and +0.775 ns at the two tops |
 
 ## Targets and results
 
-Every figure names its run; "release run" is the `make signoff` of release 1.0 (commit 8fcfa3d), the signed-off release. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
+Every figure names its run; "release run" is the `make signoff` of release 1.1 (commit 56bed5e), the signed-off release. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -37,20 +34,20 @@ Every figure names its run; "release run" is the `make signoff` of release 1.0 (
 | Changed partition outline and pins | unchanged | unchanged: outline, pins, pin order, ports and placement of every frozen cell (frozen check passed); 267 cells added, 0 removed, resized or moved, 681 nets routed again | release run |
 | Merge-stage setup slack, changed partition, slow | at least 0 | +2.271 ns (bank 1), +2.951 ns (bank 0) | `make eco-merge-slack`, release run |
 | Updates per core cycle with a ceiling of 7000 | at least 2.5 | 2.895 | bench ceiling run, release run |
-| Top on the changed partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks; setup +0.461 ns, hold +0.080 ns fast; no cell of the top changed (frozen check passed) | release run |
-| Flat timing with the changed partition | 8.333 ns at slow, hold 0 at both corners | setup +0.310 ns and hold +0.106 ns at slow, hold +0.011 ns at fast (passed) | `make flat-timing-eco`, release run |
+| Top on the changed partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks; setup +0.775 ns, hold +0.080 ns fast; no cell of the top changed (frozen check passed) | release run |
+| Flat timing with the changed partition | 8.333 ns at slow, hold 0 at both corners | setup +0.514 ns (the clamp path inside `u_lane1`) and hold +0.131 ns at slow, hold +0.011 ns at fast (passed); level means within 0.026 ns at slow and 0.047 ns at fast | `make flat-timing-eco`, release run |
 | Core clock, setup at slow, partition (routed, extracted) | 8.333 ns | +0.082 ns WNS func (the update port's 7.0 ns budget) | release run |
 | Hold, partition, slow and fast | 0 | +0.212 ns, +0.038 ns | release run |
-| Core clock, setup at slow, top (routed, extracted) | 8.333 ns | +0.461 ns WNS func | release run |
-| Hold, top, slow and fast | 0 | +0.143 ns, +0.080 ns | release run |
-| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over (4 capacitance pins at top-close) | release run |
-| Flat timing across both levels, slow | 8.333 ns, hold 0 | setup +0.310 ns, hold +0.106 ns (passed) | `make flat-timing`, release run |
-| Flat timing across both levels, fast | hold 0 | hold +0.011 ns (passed; -0.000 ns at top-close); partition edges +0.014 ns at worst | `make flat-timing`, release run |
-| Clock `clk` across levels, slow | level means within about 0.1 ns | top flops' mean 4.425 ns, partitions' 4.029 to 4.286 ns, within 0.396 ns (missed; the tree stage balanced the partitions' clk pins on estimated wires that route 0.6 ns faster than estimated, relative to the top's flops); 0.128 ns at fast | `make flat-timing`, release run |
+| Core clock, setup at slow, top (routed, extracted) | 8.333 ns | +0.779 ns WNS func | release run |
+| Hold, top, slow and fast | 0 | +0.166 ns, +0.080 ns | release run |
+| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over | release run |
+| Flat timing across both levels, slow | 8.333 ns, hold 0 | setup +0.640 ns, hold +0.131 ns (passed) | `make flat-timing`, release run |
+| Flat timing across both levels, fast | hold 0 | hold +0.010 ns (passed), inside `u_lane0` on a scan path; partition edges +0.113 ns at worst | `make flat-timing`, release run |
+| Clock `clk` across levels, slow and fast | level means within about 0.1 ns | top flops' mean 3.322 ns, partitions' 3.291 to 3.313 ns, within 0.030 ns at slow; 0.044 ns at fast (met; 0.396 and 0.128 ns in release 1.0) | `make flat-timing`, release run |
 | Merge-stage setup slack, partition, slow | at least 1.5 ns | +2.279 ns (bank 1), +2.956 ns (bank 0) | `make merge-slack`, release run |
-| SRAM clock lead over its flops, slow | 0.6 to 0.8 ns | staging SRAM ports 0.663 to 0.740 ns | tree stage report, top-close (unchanged by the repair rounds) |
-| Port register skew, clock skew at the top, slow | sign-off limits | 0.224 ns, 0.641 ns (passed) | release run |
-| Static IR drop | 1.5% per rail at each level | partition 0.058% at 23.0 mW; top 0.669% at 132.4 mW | release run |
+| SRAM clock lead over its flops, slow | 0.6 to 0.8 ns | staging SRAM ports 0.638 to 0.739 ns | tree stage report, release run |
+| Port register skew, clock skew at the top, slow | sign-off limits | 0.194 ns, 0.438 ns (passed) | release run |
+| Static IR drop | 1.5% per rail at each level | partition 0.058% at 23.0 mW; top 0.200% at 130.1 mW | release run |
 | Antenna, stricter deck (own check) | ratio 200 | 0 markers on the partition, the top and the top on the changed partition | `make antenna-strict-lane`, `make antenna-strict-top`, `make antenna-strict-top-eco`, release run |
 | Updates per core cycle, every bin passing | at least 2.5 | 2.773 | bench workload run, release run |
 | Update latency without contention | 5 core cycles | 4 (bank 0) and 5 (bank 1), longest 5 over 2,323 and 2,030 updates | `scripts/update_latency.sh`, release run |
