@@ -31,7 +31,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
       "+test=workload",
       "+test=random",

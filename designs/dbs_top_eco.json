@@ -82,7 +82,7 @@
     "data": [
       "build/eco/src/tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
       "+test=ceiling",
       "+test=random",

@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ a/model/dbs_model.py b/model/dbs_model.py
---- a/model/dbs_model.py	2026-12-22 18:08:03.554803098 +0000
-+++ b/model/dbs_model.py	2026-12-23 00:41:58.891578719 +0000
+--- a/model/dbs_model.py	2026-12-24 18:43:26.680590758 +0000
++++ b/model/dbs_model.py	2026-12-24 20:53:22.414584190 +0000
 @@ -69,7 +69,7 @@
      sensors: list = field(default_factory=lambda: [Sensor() for _ in range(SENSORS)])
      next_x: int = 0
@@ -48,8 +48,8 @@ diff -ruN -x __pycache__ a/model/dbs_model.py b/model/dbs_model.py
              total += self.grid[y][x]
              if total > CELL_MAX:
 diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-22 18:08:03.556264289 +0000
-+++ b/model/gen_cases.py	2026-12-22 23:56:37.730329989 +0000
+--- a/model/gen_cases.py	2026-12-24 20:41:11.078873114 +0000
++++ b/model/gen_cases.py	2026-12-24 20:55:03.735803030 +0000
 @@ -2,6 +2,7 @@
  """Write the testbench's cases into tests/cases from the reference model."""
  
@@ -58,7 +58,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  import math
  import random
  import sys
-@@ -62,11 +63,11 @@
+@@ -68,11 +69,11 @@
      ])
  
  
@@ -72,7 +72,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      ])
  
  
-@@ -80,9 +81,9 @@
+@@ -86,9 +87,9 @@
              + lane(index, sensor.threshold, sensor.dlim, sensor.doppler_bins, sensor.gates, junk))
  
  
@@ -84,7 +84,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  
  
  def bad_packet(rng):
-@@ -275,10 +276,8 @@
+@@ -290,10 +291,8 @@
  
  # Cases
  
@@ -97,7 +97,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      gates, doppler_bins = 32, 64
  
      # A car of 18 x 7 cells (0.25 m each) at 8 cells/s in a gentle left turn, 0.125 s a frame.
-@@ -305,7 +304,7 @@
+@@ -320,7 +319,7 @@
              y = center[1] + u * heading[1] + l * heading[0]
              scene.add((math.floor(x), math.floor(y)))
  
@@ -106,7 +106,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
          sensors = []
          for forward, left, side in mounts:
              vx, vy = speed - yaw * left, yaw * forward
-@@ -330,7 +329,9 @@
+@@ -345,7 +344,9 @@
          center[1] += speed * period * heading[1]
          heading = (heading[0] * turn[0] - heading[1] * turn[1], heading[0] * turn[1] + heading[1] * turn[0])
          next_origin = (math.floor(center[0]) - GRID // 2, math.floor(center[1]) - GRID // 2)
@@ -117,7 +117,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  
          spectra = []
          for sensor in sensors:
-@@ -342,6 +343,12 @@
+@@ -357,6 +358,12 @@
              spectra.append(spectrum(magnitudes))
          result = case.frame(spectra)
          assert result.updates == gates * doppler_bins * SENSORS
@@ -127,10 +127,10 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 +    """Every bin of four corner radars passes for three whole frames. Frame 1 gives the update rate."""
 +    case = Case("workload", seed=101)
 +    drive(case, random.Random(101), [0, 0, 0])
-     case.rate_frame = 1
+     case.rate_frames = [1]
+     case.minimum_rate = MINIMUM_RATE
      return case
- 
-@@ -906,8 +913,140 @@
+@@ -954,8 +961,140 @@
      return case
  
  
@@ -189,7 +189,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 +            frozen.spectra[index][number] for index in range(SENSORS)]
 +        assert case.results[number].beats == frozen.results[number].beats
 +        assert case.results[number].status == frozen.results[number].status
-+    case.rate_frame = 3
++    case.rate_frames = [3]
 +
 +    # frame 4: runs of 4 and single updates meet in bank 0 of partition 0, whose cells would pass
 +    # 65535 without the ceiling and stay below it with
@@ -273,8 +273,8 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  
  def main():
 diff -ruN -x __pycache__ a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-22 18:08:03.556774072 +0000
-+++ b/model/test_model.py	2026-12-22 23:56:13.170817048 +0000
+--- a/model/test_model.py	2026-12-24 18:43:26.681814892 +0000
++++ b/model/test_model.py	2026-12-24 20:53:22.416231992 +0000
 @@ -140,7 +140,7 @@
          self.assertEqual((sensor.speed, sensor.hc, sensor.hs), (300, -ONE, 5))
          self.assertEqual((sensor.pos_x, sensor.pos_y, sensor.side), (-3 * ONE, 7, 1))

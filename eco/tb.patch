@@ -1,7 +1,7 @@
 diff -ruN a/tb/dbs_top_tb.sv b/tb/dbs_top_tb.sv
---- a/tb/dbs_top_tb.sv	2026-12-22 18:43:46.005234626 +0000
-+++ b/tb/dbs_top_tb.sv	2026-12-23 00:40:16.756146881 +0000
-@@ -242,7 +242,10 @@
+--- a/tb/dbs_top_tb.sv	2026-12-24 20:41:35.988713927 +0000
++++ b/tb/dbs_top_tb.sv	2026-12-24 20:53:22.410949818 +0000
+@@ -260,7 +260,10 @@
      end
  
      if (!$value$plusargs("test=%s", test)) test = "";

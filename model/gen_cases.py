@@ -17,8 +17,14 @@ from dbs_model import (  # noqa: E402
 
 ONE = 1 << 12
 MASK32 = 0xFFFFFFFF
-NO_RATE = 0xFFFFFFFF
 RESET_CYCLES = 40
+
+# Least updates per core cycle of a rate frame with every bin passing. meta.hex gives it in
+# thousandths, and no more than 4 can be reached at one bin a cycle in each of four lanes.
+MINIMUM_RATE = Fraction(5, 2)
+RATE_SCALE = 1000
+MAX_FRAMES = 16
+MAX_EVENTS = 4
 
 # event kinds in meta.hex
 CORE_RESET = 1
@@ -202,7 +208,10 @@ class Case:
         self.spectra = [[] for _ in range(SENSORS)]
         self.results = {}
         self.events = []
-        self.rate_frame = None
+        self.updates = {}
+        self.rate_frames = []
+        self.minimum_rate = None
+        self.leads = {}
 
     @property
     def frame_number(self):
@@ -227,6 +236,7 @@ class Case:
             self.model.core_reset()
             return None
         result = self.model.run_frame(spectra, link_reset, clock_stop)
+        self.updates[self.frame_number] = result.updates
         if check:
             self.results[self.frame_number] = result
         return result
@@ -236,14 +246,19 @@ class Case:
 
     def files(self):
         frames = len(self.config)
-        assert frames <= 16 and len(self.events) <= 4
+        assert frames <= MAX_FRAMES and len(self.events) <= MAX_EVENTS
+        assert all(k in self.updates for k in self.rate_frames)
+        assert all(0 <= lead < 1 << 16 for lead in self.leads.values())
         mask = sum(1 << k for k in self.results)
-        rate = NO_RATE if self.rate_frame is None else self.rate_frame
-        updates = 0 if self.rate_frame is None else self.results[self.rate_frame].updates
-        spare = [(0, 0)] * (4 - len(self.events))
+        rates = sum(1 << k for k in set(self.rate_frames))
+        minimum = 0 if self.minimum_rate is None else round(self.minimum_rate * RATE_SCALE)
+        assert minimum <= 4 * RATE_SCALE and (minimum == 0 or rates)
+        spare = [(0, 0)] * (MAX_EVENTS - len(self.events))
         events = [word for word, _ in self.events + spare]
         durations = [cycles for _, cycles in self.events + spare]
-        meta = [frames, mask, rate, updates, self.stall, self.gap, self.seed] + events + durations + [0]
+        meta = [frames, mask, rates, minimum, self.stall, self.gap, self.seed] + events + durations + [0]
+        meta += [self.updates.get(k, 0) for k in range(MAX_FRAMES)]
+        meta += [self.leads.get(k, 0) for k in range(MAX_FRAMES)]
 
         files = {"meta.hex": "".join(f"{value:08x}\n" for value in meta)}
         files["cfg.hex"] = stream_text(self.config)
@@ -342,7 +357,8 @@ def workload():
             spectra.append(spectrum(magnitudes))
         result = case.frame(spectra)
         assert result.updates == gates * doppler_bins * SENSORS
-    case.rate_frame = 1
+    case.rate_frames = [1]
+    case.minimum_rate = MINIMUM_RATE
     return case
 
 
@@ -526,8 +542,33 @@ def config():
     return case
 
 
+# Each sensor offers its spectrum for this many core cycles before the frame start packet is sent.
+# Its link fills the 512-word staging FIFO in about 615 of them, so every lane starts on a full FIFO.
+SCENE_LEAD = 1500
+
+# Corner radars around the middle of cell (64, 64), in 1/4096 cells. With +x as forward, sensor i
+# sits at the rear for even i and at the front for odd i, on the left for i < 2 and on the right
+# for i >= 2.
+SCENE_POSES = [(272384 if index & 1 else 256000, 280576 if index < 2 else 247808, index & 1)
+               for index in range(SENSORS)]
+
+
+def corner_scene(case, rng, half, gates, hc, hs, poses):
+    """One frame of four corner radars with every bin passing, each a spectrum of magnitudes 0 to 39,
+    whose Doppler bins span c from -16384 to 16384."""
+    sensors = [Sensor(speed=(1 << 18) // half, hc=hc, hs=hs, pos_x=x, pos_y=y, side=side,
+                      threshold=0, dlim=half + 1, half_doppler=half, gates=gates) for x, y, side in poses]
+    case.configure(setup_packets(sensors, (0, 0)))
+    result = case.frame([spectrum([rng.randint(0, 39) for _ in range(2 * sensor.words)]) for sensor in sensors])
+    assert result.updates == SENSORS * gates * 2 * half
+    case.rate_frames.append(case.frame_number)
+    case.leads[case.frame_number] = SCENE_LEAD
+    return result
+
+
 def hotspot():
-    """All four lanes send every bin to partition 0, in runs to one cell, through both banks."""
+    """All four lanes send every bin to partition 0, in runs to one cell, through both banks. Frames 2 and 3
+    are two scenes of four corner radars with every bin passing, which give the update rate."""
     case = Case("hotspot", seed=505)
     rng = random.Random(505)
 
@@ -541,6 +582,13 @@ def hotspot():
         result = case.frame([spectrum([rng.randint(0, 600) for _ in range(2 * sensor.words)]) for sensor in sensors])
         cells = [(x, y) for y in range(GRID) for x in range(GRID) if result.grid[y][x]]
         assert all(owner(x, y)[0] == 0 for x, y in cells) and result.updates == 4 * 128 * half
+
+    # scene A: D = 128, G = 128, 0.10 cells a range gate along +x
+    corner_scene(case, random.Random(1414), 64, 128, 410, 0, SCENE_POSES)
+
+    # scene B: D = 256, G = 64, 0.20 cells a range gate along +y
+    corner_scene(case, random.Random(1515), 128, 64, 0, 819, SCENE_POSES)
+    case.minimum_rate = MINIMUM_RATE
     return case
 
 

@@ -114,3 +114,9 @@ antenna-strict-sample:
 	  --work $(CHECKS_WORK)/antenna_sample/plate20 --threads 1; then \
 	  echo "antenna-strict-sample: the 20 um plate passed"; exit 1; \
 	fi
+
+# Update rate of random four-corner-radar scenes, outside CI
+.PHONY: rate-scenes
+
+rate-scenes:
+	bash scripts/rate_scenes.sh --work $(CHECKS_WORK)/rate_scenes

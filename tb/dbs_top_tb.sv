@@ -4,6 +4,9 @@
 module dbs_top_tb;
 
   localparam int MAX_FRAMES = 16;
+  localparam int META_WORDS = 16 + 2 * MAX_FRAMES;
+  localparam int UPDATES_WORD = 16;
+  localparam int LEAD_WORD = UPDATES_WORD + MAX_FRAMES;
   localparam int BEATS = 4096;
   localparam int CONFIG_DEPTH = 1 << 14;
   localparam int SENSOR_DEPTH = 1 << 18;
@@ -14,6 +17,10 @@ module dbs_top_tb;
   localparam int ERROR_LIMIT = 30;
   localparam int PRINTS_PER_FRAME = 8;
   localparam longint WATCHDOG_MARGIN = 50000;
+
+  // Minimum update rates are given in thousandths. Four lanes at one bin a cycle cannot pass 4.
+  localparam int RATE_SCALE = 1000;
+  localparam int MOST_RATE = 4 * RATE_SCALE;
 
   // Live status bits may lag the state by up to two cycles.
   localparam int LIVE_LAG = 2;
@@ -98,20 +105,24 @@ module dbs_top_tb;
   );
 
   // case data
-  logic [31:0] meta [16];
+  logic [31:0] meta [META_WORDS];
   logic [35:0] config_words [CONFIG_DEPTH];
   logic [35:0] sensor_words [4 * SENSOR_DEPTH];
   logic [64:0] expected_beats [MAX_FRAMES * BEATS];
   logic [16:0] expected_status [MAX_FRAMES];
   int section_start [5][MAX_FRAMES];
   int section_end [5][MAX_FRAMES];
+  int start_packet [MAX_FRAMES] = '{default: 0};
+  int frame_updates [MAX_FRAMES] = '{default: 0};
+  int frame_lead [MAX_FRAMES] = '{default: 0};
   int check_slot [MAX_FRAMES] = '{default: 0};
   logic case_loaded = 1'b0;
   logic finished = 1'b0;
   int frame_count = 0;
   int checked_frames = 0;
   logic [31:0] check_mask = '0;
-  int rate_frame = -1;
+  logic [31:0] rate_mask = '0;
+  int minimum_rate = 0;
   int stall_percent = 0;
   int gap_percent = 0;
   longint watchdog_limit = WATCHDOG_MARGIN;
@@ -144,7 +155,9 @@ module dbs_top_tb;
   int frame_mismatches = 0;
   longint frame_start_cycle = 0;
   logic first_valid_seen = 1'b0;
-  logic rate_reported = 1'b0;
+  logic [MAX_FRAMES-1:0] rate_reported = '0;
+  longint lowest_updates = 0;
+  longint lowest_cycles = 0;
   int reset_low_samples = 0;
   realtime core_reset_time = 0.0;
   logic [15:0] status_previous = '0;
@@ -154,6 +167,7 @@ module dbs_top_tb;
   logic rd_previous_last = 1'b0;
   int config_section = 0;
   int config_offset = 0;
+  int lead_elapsed = 0;
   logic config_next_valid = 1'b0;
   logic [32:0] config_next_word = '0;
   logic ready_next = 1'b0;
@@ -168,6 +182,10 @@ module dbs_top_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
+
+    // The sign-off command reads one figure a run, so only the lowest rate frame's is printed.
+    if (rate_reported != 0) $display("FIGURE updates_per_cycle %.3f", real'(lowest_updates) / real'(lowest_cycles));
+
     $display("%0d of %0d frames ended, %0d checked, %0d errors", frames_closed, frame_count, checked_frames, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -229,7 +247,7 @@ module dbs_top_tb;
     longint longest_event = 0;
     logic ok = 1'b1;
 
-    for (int k = 0; k < 16; k++) meta[k] = '1;
+    for (int k = 0; k < META_WORDS; k++) meta[k] = '1;
     for (int k = 0; k < CONFIG_DEPTH; k++) config_words[k] = 36'h8_0000_0000;
     for (int k = 0; k < 4 * SENSOR_DEPTH; k++) sensor_words[k] = 36'h8_0000_0000;
     for (int k = 0; k < MAX_FRAMES * BEATS; k++) expected_beats[k] = {1'b1, 64'd0};
@@ -260,16 +278,26 @@ module dbs_top_tb;
     // meta words
     frame_count = meta[0];
     check_mask = meta[1];
-    rate_frame = meta[2] == 32'hFFFF_FFFF ? -1 : int'(meta[2]);
+    rate_mask = meta[2];
+    minimum_rate = meta[3];
     stall_percent = meta[4];
     gap_percent = meta[5];
-    if (!ok || meta[15] != 0 || frame_count < 1 || frame_count > MAX_FRAMES || stall_percent > 100 || gap_percent > 100) begin
-      if (ok) $display("ERROR: %s/meta.hex is missing or malformed", folder);
+    for (int k = 0; k < MAX_FRAMES; k++) begin
+      frame_updates[k] = meta[UPDATES_WORD + k];
+      frame_lead[k] = meta[LEAD_WORD + k];
+      if (meta[LEAD_WORD + k] >= 32'h1_0000) ok = 1'b0;
+    end
+    if (!ok || meta[15] != 0 || minimum_rate > MOST_RATE || frame_count < 1 || frame_count > MAX_FRAMES || stall_percent > 100 || gap_percent > 100) begin
+      if (test != "") $display("ERROR: %s/meta.hex is missing or malformed", folder);
       frame_count = 0;
       ok = 1'b0;
     end
-    if (ok && rate_frame >= frame_count) begin
-      $display("ERROR: rate frame %0d is not run", rate_frame);
+    if (ok && (rate_mask >> frame_count) != 0) begin
+      $display("ERROR: rate frames %h are not all run", rate_mask);
+      ok = 1'b0;
+    end
+    if (ok && minimum_rate != 0 && rate_mask == 0) begin
+      $display("ERROR: %s/meta.hex gives a minimum update rate but no rate frame", folder);
       ok = 1'b0;
     end
     for (int k = 0; k < frame_count && ok; k++) begin
@@ -302,6 +330,9 @@ module dbs_top_tb;
       end else if (config_words[section_end[CONFIG_STREAM][k] - 1][31:0] > longest_timeout) begin
         longest_timeout = config_words[section_end[CONFIG_STREAM][k] - 1][31:0];
       end
+      for (int index = section_start[CONFIG_STREAM][k]; index < section_end[CONFIG_STREAM][k] - 1; index++) begin
+        if (config_words[index][LAST_BIT]) start_packet[k] = index + 1 - section_start[CONFIG_STREAM][k];
+      end
     end
     if (ok && checked_frames > 0 && expected_beats[checked_frames * BEATS - 1][64]) begin
       $display("ERROR: %s/rd.hex holds fewer than %0d beats", folder, checked_frames * BEATS);
@@ -321,8 +352,12 @@ module dbs_top_tb;
 
       // A seed of 0 would make Verilator pick one from the time of day.
       void'($urandom(meta[6] == 0 ? 32'h1 : meta[6]));
-      $display("case %s: %0d frames, check mask %h, rate frame %0d, stall %0d%%, gap %0d%%, seed %0d",
-               test, frame_count, check_mask[15:0], rate_frame, stall_percent, gap_percent, meta[6]);
+      $display("case %s: %0d frames, check mask %h, rate frames %h, stall %0d%%, gap %0d%%, seed %0d",
+               test, frame_count, check_mask[15:0], rate_mask[15:0], stall_percent, gap_percent, meta[6]);
+      if (minimum_rate != 0) $display("minimum %.3f updates per cycle in every rate frame", real'(minimum_rate) / RATE_SCALE);
+      for (int k = 0; k < frame_count; k++) begin
+        if (frame_lead[k] != 0) $display("frame %0d: sources lead the frame start by %0d core cycles", k, frame_lead[k]);
+      end
       case_loaded = 1'b1;
     end
   end
@@ -447,7 +482,7 @@ module dbs_top_tb;
 
       // A word that was offered stays offered until it is taken, across resets and stops.
       if (!tvalid || tready) begin
-        next_valid = case_loaded && section < frame_count && frames_started > section && $urandom_range(99) >= gap_percent;
+        next_valid = case_loaded && section < frame_count && section_open(section, acted) && $urandom_range(99) >= gap_percent;
         next_word = next_valid ? sensor_words[i * SENSOR_DEPTH + section_start[i][section] + offset][32:0] : next_word;
       end
     end
@@ -458,6 +493,29 @@ module dbs_top_tb;
       tlast <= next_word[LAST_BIT];
     end
   end
+
+  // Without a lead a source sends its section k once frame k has started. With one, it sends
+  // section k as soon as frame k - 1 has ended and its own reset has acted, and the bench holds
+  // frame k's start back by the lead, so the lanes start on full staging FIFOs.
+  function automatic logic section_open(int section, logic link_acted);
+    if (frame_lead[section] == 0) return frames_started > section;
+    return link_acted && frames_closed >= section;
+  endfunction
+
+  // rate frame figure and minimum
+  task automatic report_rate(int frame, longint cycles);
+    longint updates = frame_updates[frame];
+    $display("rate frame %0d: %0d updates, %0d core cycles from frame start to readout", frame, updates, cycles);
+    if (updates * RATE_SCALE < longint'(minimum_rate) * cycles) begin
+      report_error($sformatf("rate frame %0d: %.3f updates per cycle, below the minimum of %.3f", frame,
+                             real'(updates) / real'(cycles), real'(minimum_rate) / RATE_SCALE));
+    end
+    if (rate_reported == 0 || updates * lowest_cycles < lowest_updates * cycles) begin
+      lowest_updates = updates;
+      lowest_cycles = cycles;
+    end
+    rate_reported[frame] = 1'b1;
+  endtask
 
   function automatic int link_accepted(int source, int frame);
     case (source)
@@ -652,11 +710,7 @@ module dbs_top_tb;
         end
         if (rd_tvalid && frame_running && !first_valid_seen) begin
           first_valid_seen = 1'b1;
-          if (running_frame == rate_frame) begin
-            $display("rate frame %0d: %0d updates, %0d core cycles from frame start to readout", running_frame, meta[3], cycle - frame_start_cycle);
-            $display("FIGURE updates_per_cycle %.3f", real'(meta[3]) / real'(cycle - frame_start_cycle));
-            rate_reported = 1'b1;
-          end
+          if (rate_mask[running_frame]) report_rate(running_frame, cycle - frame_start_cycle);
         end
         if (rd_tvalid && rd_tready) take_beat();
         rd_previous_hold = rd_tvalid && !rd_tready;
@@ -673,6 +727,7 @@ module dbs_top_tb;
           start_frame();
           config_section++;
           config_offset = 0;
+          lead_elapsed = 0;
         end
       end
 
@@ -687,7 +742,9 @@ module dbs_top_tb;
       end
       if (frames_closed == frame_count && end_cycle == 0) end_cycle = cycle + END_CYCLES;
       if (end_cycle != 0 && cycle >= end_cycle) begin
-        if (rate_frame >= 0 && !rate_reported) report_error($sformatf("rate frame %0d gave no readout", rate_frame));
+        for (int k = 0; k < frame_count; k++) begin
+          if (rate_mask[k] && !rate_reported[k]) report_error($sformatf("rate frame %0d gave no readout", k));
+        end
         if (frames_started != frame_count) report_error($sformatf("%0d frames started, %0d expected", frames_started, frame_count));
         for (int e = 0; e < 4; e++) begin
           if (event_kind[e] != 0 && !event_fired[e]) report_error($sformatf("event %0d never fired", e));
@@ -702,9 +759,17 @@ module dbs_top_tb;
       config_offset = 0;
     end
 
+    // lead of the sources over the frame start
+    if (!rst_n) begin
+      lead_elapsed = 0;
+    end else if (config_section < frame_count && frames_closed >= config_section && lead_elapsed < frame_lead[config_section]) begin
+      lead_elapsed++;
+    end
+
     // next configuration word and readout ready
     if (case_loaded && reset_acted && (!cfg_tvalid || cfg_tready || in_reset)) begin
-      config_next_valid = config_section < frame_count;
+      config_next_valid = config_section < frame_count
+                          && (lead_elapsed >= frame_lead[config_section] || config_offset != start_packet[config_section]);
       if (config_next_valid) config_next_word = config_words[section_start[CONFIG_STREAM][config_section] + config_offset][32:0];
     end
     ready_next = $urandom_range(99) >= stall_percent;
