@@ -15,6 +15,7 @@ help:
 	@echo "make check-cases  fail if tests/cases differs from the model's output"
 	@echo "make test-model   the model's own tests"
 	@echo "make bench        sign-off lock, design and bench checks at both levels"
+	@echo "make mutants      sign-off mutant checks of the partition and the top"
 	@echo "make ci           everything that CI runs"
 	@echo "make signoff      every level to GDS, the accumulator change included, the full sign-off runs and the release bars"
 	@echo "make eco-sources  the frozen sources with the accumulator change's patches applied, in build/eco/src"
@@ -40,6 +41,7 @@ bench:
 
 mutants:
 	$(SIGNOFF) run signoff/dbs_top.toml --only mutants --out build/signoff/mutants_top -j $(THREADS)
+	$(SIGNOFF) run signoff/dbs_lane.toml --only mutants --out build/signoff/mutants_lane -j $(THREADS)
 
 include flow/dbs_lane/flow.mk
 include flow/dbs_top/flow.mk

@@ -106,3 +106,38 @@ Extra write-backs (100)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Bank 0 now writes the merge register back in every cycle in which the capture stage holds an update, also when the next update follows on the same word. Each extra write-back stores a partial sum of a word whose final sum is written later and in order, and reads wait for it as for any write-back, so no cell value or flag changes. The cost is port cycles, because a word now takes one write for each merged update instead of the one read and one write that the Specification (Throughput) gives. The bench sees this only in frame length. The ``workload`` run measures 2.756 updates per cycle instead of 2.773, against a target of 2.5. Frame 0 of ``saturation`` takes 1,145 cycles from frame start to readout instead of 967, and frame 0 of ``hotspot`` even gets shorter (2,326 against 2,578). A limit on frame length would need the lane pipeline's depth and the staging FIFO's crossing time, which neither document gives, so it would have to come from the RTL itself. This mutant stays a survivor.
+
+Coverage and mutants at every level in CI (ci-mutants)
+------------------------------------------------------
+
+CI now runs the coverage and mutant checks at all four levels, each in the background beside the flow steps. We ran ``make ci`` through the CI entry point in a clean clone of commit 90b4cfa, with that change to ``scripts/ci.sh`` and the Makefile applied but not yet committed, on an empty build folder. All 16 steps passed, and every level met both bars, so ``signoff/pending`` gets no row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines / branches
+     - Mutants caught, all / control
+     - Survivors
+   * - ``dbs_lane``
+     - 98.9% / 97.5%
+     - 26 of 30 / 16 of 20
+     - 11, 17, 18, 27, 95, 98, 100, 108
+   * - ``dbs_top``
+     - 99.1% / 98.1%
+     - 28 of 30 / 18 of 20
+     - 20, 21, 91, 93
+   * - ``dbs_lane_eco``
+     - 98.9% / 97.6%
+     - 26 of 30 / 16 of 20
+     - 11, 17, 18, 27, 95, 98, 100, 108
+   * - ``dbs_top_eco``
+     - 99.1% / 98.1%
+     - 28 of 30 / 19 of 20
+     - 20, 21, 93
+
+No survivor is new. The partition's eight are the ones discussed above, at the same lines of the frozen RTL and, in the patched copy, with lines 172, 282 and 173 moved to 176, 292 and 178. The top's four are the first run's survivors in ``dbs_frame_ctrl`` line 73, ``dbs_reset_sync`` line 13, ``dbs_lane_spectrum`` line 124 and ``dbs_bank_clear`` line 75 (here inverted in bank 1 of lane 3), and on the changed top the one in ``dbs_lane_spectrum`` is set aside by the command's rule, as the accumulator change's test record found.
+
+The run took 26 min 52 s. It was held to 8 of the machine's 15 cores while other flow and sign-off runs shared the machine, so this time is longer than CI's own. The function checks took 17.6 min (top), 21.6 min (changed top), 17.1 min (partition) and 18.0 min (changed partition), and the foreground steps 14.1 min, of which 8.5 min was the partition's flow through global placement.
+
+The -j values in ``scripts/ci.sh`` come from runs of the same commit outside CI. At -j 4 beside another run of 4 threads, the top's function checks took 13.3 min (46 CPU minutes). At their CI values and side by side (7 threads), the changed top took 15.3 min at -j 3 (43 CPU minutes), the partition 13.4 min and the changed partition 14.6 min at -j 2 (26 and 28 CPU minutes). The partitions start after the flow step, which takes about 4 min on its own, so CI on all 15 cores should end after about 19 min, with the changed partition last.
