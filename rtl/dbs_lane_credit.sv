@@ -27,9 +27,11 @@ module dbs_lane_credit import dbs_pkg::*; (
 
   // counters
   // A returned credit counts in the cycle in which it is registered, so a
-  // destination's credit goes round in 4 cycles and its 4 credits keep one
-  // update a cycle going. The zero test has a register of its own to keep
-  // the compare out of the stall decision.
+  // destination's credit goes round in 4 cycles and 4 of its credits keep one
+  // update a cycle going. The other 4 let the lane run ahead with updates for
+  // other partitions while this one's crossbar output serves other lanes. The
+  // zero test has a register of its own to keep the compare out of the stall
+  // decision.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       count_next[k] = count[k] + COUNT_BITS'(returned[k]) - COUNT_BITS'(send && destination == 2'(k));

@@ -12,11 +12,12 @@ package dbs_pkg;
   localparam int UPD_BITS = 30;
 
   // per-bank update queue, 4 to 16 entries
-  localparam int UPDATE_QUEUE_DEPTH = 8;
+  localparam int UPDATE_QUEUE_DEPTH = 10;
 
-  // credit loops across the partition boundary
+  // Credit loops across the partition boundary. Lane update credits are per
+  // destination, and each crossbar buffer holds that many, a power of two.
   localparam int BIN_CREDITS = 4;
-  localparam int LANE_UPD_CREDITS = 4;
+  localparam int LANE_UPD_CREDITS = 8;
 
   // configuration packet types, header bits [31:28]
   localparam logic [3:0] CFG_MOTION = 4'd1;

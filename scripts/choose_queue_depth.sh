@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Queue depth by the specification's rule: for each depth, the partition's cell
-# count from the flow's synthesis and the workload run's update rate.
-# Usage: scripts/choose_queue_depth.sh DEPTH... (results in build/depth/)
+# count from the flow's synthesis, the update rate of the workload run and of the
+# hotspot run's rate frames, and the lowest rate of the scene sweep.
+# Usage: scripts/choose_queue_depth.sh DEPTH[/CREDITS]... (results in build/depth/)
+# CREDITS sets LANE_UPD_CREDITS for that point; without it the committed value stands.
 set -euo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 work="$root/build/depth"
@@ -19,12 +21,18 @@ endmodule
 VERILOG
 
 run_depth() {
-  local depth="$1"
-  local tree="$work/$depth"
+  local point="$1"
+  local depth="${point%/*}"
+  local tree="$work/${point//\//_}"
   rm -rf "$tree"
   mkdir -p "$tree"
-  cp -r "$root/rtl" "$root/flow" "$root/tb" "$root/tests" "$tree/"
+  cp -r "$root/rtl" "$root/flow" "$root/tb" "$root/tests" "$root/model" "$root/scripts" "$tree/"
   sed -i "s/localparam int UPDATE_QUEUE_DEPTH = [0-9]*;/localparam int UPDATE_QUEUE_DEPTH = $depth;/" "$tree/rtl/dbs_pkg.sv"
+  if [ "$point" != "$depth" ]; then
+    sed -i "s/localparam int LANE_UPD_CREDITS = [0-9]*;/localparam int LANE_UPD_CREDITS = ${point#*/};/" "$tree/rtl/dbs_pkg.sv"
+  fi
+  local credits
+  credits=$(sed -n 's/.*localparam int LANE_UPD_CREDITS = \([0-9]*\);.*/\1/p' "$tree/rtl/dbs_pkg.sv")
 
   # synthesis as the flow does it
   make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$tree/flow/dbs_lane/config.mk" \
@@ -40,19 +48,28 @@ run_depth() {
      "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
      "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
      +define+FUNCTIONAL > "$tree/build.log" 2>&1)
+  local rate verdict hotspot hotspot_verdict
   (cd "$tree" && ./obj/Vdbs_top_tb +test=workload +period_ns=8.333 > "$tree/workload.log" 2>&1) || true
-  local rate
   rate=$(awk '/FIGURE updates_per_cycle/ {print $3}' "$tree/workload.log")
-  local verdict
-  verdict=$(tail -1 "$tree/workload.log")
-  echo "$depth $all $logic ${rate:-none} $verdict" > "$tree/result.txt"
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$tree/workload.log" | tail -1 | awk '{print $2}')
+
+  # hotspot's rate frames are the compact four-radar scenes
+  (cd "$tree" && ./obj/Vdbs_top_tb +test=hotspot +period_ns=8.333 > "$tree/hotspot.log" 2>&1) || true
+  hotspot=$(awk '/^rate frame/ {printf "%s%.3f", sep, $4 / $6; sep = ","}' "$tree/hotspot.log")
+  hotspot_verdict=$(grep -E '^BENCH (PASS|FAIL)' "$tree/hotspot.log" | tail -1 | awk '{print $2}')
+
+  local sweep
+  bash "$tree/scripts/rate_scenes.sh" --work "$tree/rate_scenes" > "$tree/rate_scenes.log" 2>&1 || true
+  sweep=$(awk '/^lowest/ {print $2 "/" $4 "_below"}' "$tree/rate_scenes.log")
+
+  echo "$depth $credits $all $logic ${rate:-none} ${verdict:-none} ${hotspot:-none} ${hotspot_verdict:-none} ${sweep:-none}" > "$tree/result.txt"
 }
 
 for depth in "$@"; do
   run_depth "$depth" &
 done
 wait
-echo "depth synthesized_cells logic_cells updates_per_cycle verdict"
-for depth in "$@"; do
-  cat "$work/$depth/result.txt"
+echo "depth credits synthesized_cells logic_cells workload verdict hotspot_rate_frames verdict sweep_lowest/below"
+for point in "$@"; do
+  cat "$work/${point//\//_}/result.txt"
 done

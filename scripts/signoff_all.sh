@@ -41,6 +41,7 @@ top=$!
   step scan-shift-lane make scan-shift-lane
   step xprop make xprop
   step update-latency bash scripts/update_latency.sh
+  step rate-scenes make rate-scenes
   step merge-slack make merge-slack
   step antenna-strict-lane make antenna-strict-lane
 

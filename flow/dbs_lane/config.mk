@@ -45,11 +45,14 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 
 # Floorplan
-# The outline follows from the synthesized area (outline.tcl) until it is frozen
-# with DIE_AREA and CORE_AREA. BAND_UTILIZATION is the standard-cell area, with
+# The outline was derived from the synthesized area by outline.tcl and is now
+# frozen at the RTL freeze's 1,609.44 x 646.38 um, which every placement and
+# the accumulator change share. BAND_UTILIZATION is the standard-cell area, with
 # every flop at its scan flop's area, over the core less the SRAMs.
 export PRE_FLOORPLAN_TCL = $(LANE_FLOW)/outline.tcl
 export BAND_UTILIZATION = 52
+export DIE_AREA = 0 0 1609.440 646.380
+export CORE_AREA = 10.080 11.340 1599.360 635.040
 
 # The core sits 10 um inside the die on every side, rounded to sites and rows,
 # so that cells keep clear of the boundary where the top's wires meet the pins.
@@ -109,8 +112,11 @@ export POST_CTS_TCL = $(LANE_FLOW)/cts.tcl
 export LANE_SDC = $(SDC_FILE)
 
 # Hold is repaired with 100 ps to spare. With 50 ps, extraction after routing
-# left three endpoints up to 7 ps short at sign-off.
+# left three endpoints up to 7 ps short at sign-off. Setup is repaired with 50
+# ps to spare, since sign-off's extraction left the update port's path from
+# lane_upd_data[23]'s flop 0.15 ps short of its 7.0 ns budget with none.
 export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
 
 # Routing
 # Every input port and every SRAM input that logic drives gets a diode beside

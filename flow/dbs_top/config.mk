@@ -86,6 +86,12 @@ export SKIP_REPORT_METRICS = 1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# Repair after global placement puts a long net's buffers on the straight line
+# between its ends, which can fall over a partition. The nearest rows are then
+# in the strip beside it, up to about 370 um away, beyond the detailed placer's
+# default reach of 500 sites (240 um), so the reach is widened.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {800 400}
+
 # Chains 16 to 23 are stitched by location once the cells are placed, and each
 # stage that adds cells joins their supply pins to the grid.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/chains.tcl
