@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second reading of the plan against the requirements added the cases from D1 on. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second reading of the plan against the requirements added the cases from D1 on. The update-rate change after release 1.1 was reviewed the same way, twice, and gave the U rows. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - R1
      - With one credit wire per lane and 2-entry destination buffers, a credit round trip of 4 cycles leaves a lane 2 safe credits, so it sends 0.5 updates per cycle and four lanes give 2.0, below 2.5. Eight credits instead lose the fifth of a run of updates to one busy partition.
      - High
-     - Credits per destination (``lane_upd_credit[3:0]``), 4-entry buffers per destination, and credits per bank at each crossbar output (``grid_upd_credit[1:0]``).
+     - Credits per destination (``lane_upd_credit[3:0]``), buffers per destination of at least 4 entries (8 since U1), and credits per bank at each crossbar output (``grid_upd_credit[1:0]``).
      - ``workload`` (updates per cycle) and ``hotspot`` (all four lanes into one partition, checked cell by cell)
    * - R2
      - A bank's last merged word stayed in the merge register after the frame's last update, so either the bank never reported idle or the readout showed the stale SRAM word and a later write-back restored scrolled cells.
@@ -92,3 +92,13 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - High
      - The frame end first waits until every lane is idle, which covers its input stage, pipeline and output register, and only then counts the 5 empty crossbar cycles.
      - ``late_reset``
+   * - U1
+     - Four corner radars around a car with every bin passing (scene A: D = 128, G = 128, 0.10 cells a range gate; scene B: D = 256, G = 64, 0.20) gave 2.432 and 2.358 updates per cycle, and 34 of 64 random cars of that kind fell below 2.5. The lanes start together and their updates meet at one partition's output for long stretches. A lane with only the 4 credits of its loop stalled whole at its first update for the busy partition, while the other outputs idled, and 8 bank credits left little of each queue for the bank to pick runs from.
+     - High
+     - 8 credits and 8-entry crossbar buffers per lane and destination, and a queue depth of 10. Not enough on 4 of the 64 cars (down to 2.388), which stay open (see U2).
+     - ``hotspot`` frames 2 and 3 (fail below 2.5), ``make rate-scenes`` (64 cars)
+   * - U2
+     - On the 4 cars still below 2.5 a lane waits for a credit in up to 42% of the frame's cycles, while each crossbar output has nothing to grant in 35 to 47% of them and no bank queue fills, so the lane's stall at its first update for a busy partition is still the limit. 16 credits and 16-entry buffers per lane and destination bring every car to 2.5 (lowest 2.522), but the top then synthesizes to 38,785 cells against its limit of 26,000. Sort queues of 8 per destination inside the lane cost about 20% more partition area than its fixed outline holds at the start utilization.
+     - High
+     - None yet. Storage shared by a lane's four destinations, which the lane could pass a blocked update through, would go to the cause at less cost, and has not been tried. The miss is listed as open with its figure.
+     - ``make rate-scenes``

@@ -73,7 +73,7 @@ Sensor streams
 
 A spectrum has G range gates of D Doppler bins each (G from 1 to 256, D even from 2 to 256, both set per sensor by the lane settings packet). It is sent range gate by range gate as G x D / 2 words, with ``tlast`` on the last word. Word j carries bins n = 2j in bits [15:0] and n = 2j + 1 in bits [31:16]. Bin n has range gate r = n / D and Doppler index d = n mod D (integer division), and its 16-bit unsigned value is its magnitude m.
 
-A frame consumes one spectrum from each sensor. Words that arrive between frames wait in the sensor's staging FIFO (512 words), and ``sen{i}_tready`` falls when it is full. ``sen{i}_tready`` is also 0 while either side of the FIFO is in reset or flushing (see Resets).
+A frame consumes one spectrum from each sensor. Words that arrive between frames wait in the sensor's staging FIFO, which holds 512 words in its SRAM and 4 in a prefetch buffer on the core side, and in the lane's 4-word input buffer. ``sen{i}_tready`` falls when the SRAM is full or holds four spectrum ends, because the end positions are kept in a 4-entry table beside the data. The SRAM therefore never holds more than four whole spectra. With the lane idle between frames, a sensor has 520 words of a long spectrum accepted before ``sen{i}_tready`` falls, or up to 12 one-word, 8 two-word, 6 three-word or 5 five-word spectra. No word is lost or reordered. ``sen{i}_tready`` is also 0 while either side of the FIFO is in reset or flushing (see Resets).
 
 The spectrum's length is checked against the lane settings. A ``tlast`` on a word before word G x D / 2 - 1 ends the spectrum there and raises the framing error of the sensor. If word G x D / 2 - 1 has no ``tlast``, the spectrum ends after it, the framing error is raised, and the lane discards the following words up to and including the next word with ``tlast``, or until a link reset of the sensor.
 
@@ -157,7 +157,7 @@ A packet is a header word followed by its payload words, with ``cfg_tlast`` on i
 
 Payload bits not listed are ignored. Types 1 to 3 configure the lane of the sensor named in the header, and type 4 configures the whole grid. A packet is accepted only if its type is 1 to 5, its header's length equals the length above, and ``cfg_tlast`` comes on its last word. Any other packet is dropped whole, up to and including the word with ``cfg_tlast``, and raises the configuration error flag. An accepted packet's fields take effect before the next frame starts. Registers hold their values across frames and are 0 after a core reset, except D = 2 and G = 1.
 
-``cfg_tready`` is 0 while the core is in reset, until every grid bank has been cleared after reset, and from the acceptance of a frame start packet until that frame's scroll has finished. So packets sent before a frame start configure that frame, including the next origin that its scroll moves to, and no packet can change a frame that is running.
+``cfg_tready`` is 0 while the core is in reset, until every grid bank has been cleared after reset, and from the acceptance of a frame start packet until that frame's scroll has finished. So packets sent before a frame start configure that frame, including the next origin that its scroll moves to, and no packet can change a frame that is running. ``cfg_tready`` is also 0 after every accepted packet while the packet is passed to the partitions, for as many cycles as the packet has words, counted from the edge that accepts its last word. A dropped packet causes no such pause. For example, ``cfg_tready`` is 0 for three cycles after the edge that accepts the last word of a lane settings packet (three words), and the next header can be accepted on the fourth edge after it.
 
 Lane processing
 ---------------
@@ -165,14 +165,16 @@ Lane processing
 Each bin of the current spectrum goes through these steps, in integer arithmetic. ``>>>`` is an arithmetic shift right, that is, division rounded toward minus infinity.
 
 1. Threshold. The bin passes if m >= ``threshold``.
-2. Doppler limit. ds = d - D / 2. The bin passes if |ds| <= ``dlim``.
+2. Doppler limit. ds = d - D / 2. The bin passes if abs(ds) <= ``dlim``.
 3. Cosine. c = clamp((ds x ``speed``) >>> 4, -16384, 16384). c is the cosine of the angle from the sensor's velocity, with 14 fraction bits.
-4. Sine. s = SIN[min(|c|, 16383) >>> 6], where SIN[k] = round(sqrt(2^28 - (64k + 32)^2)) for k = 0 to 255, with halves rounded up. In exact integers this is (isqrt(4 (2^28 - (64k + 32)^2)) + 1) / 2, rounded down. If ``side`` is 1, s is negated.
+4. Sine. s = SIN[min(abs(c), 16383) >>> 6], where SIN[k] = round(sqrt(2^28 - (64k + 32)^2)) for k = 0 to 255, with halves rounded up. In exact integers this is (isqrt(4 (2^28 - (64k + 32)^2)) + 1) / 2, rounded down. If ``side`` is 1, s is negated.
 5. Direction. dx = (c x ``hc`` - s x ``hs``) >>> 14 and dy = (c x ``hs`` + s x ``hc``) >>> 14, in cells per range gate with 12 fraction bits.
 6. World cell. cx = (``pos_x`` + r x dx) >>> 12 and cy = (``pos_y`` + r x dy) >>> 12, computed without overflow.
 7. Window. The bin passes if 0 <= cx - ox <= 127 and 0 <= cy - oy <= 127, where (ox, oy) is the grid's current origin.
 
-A bin that passes every step becomes an update of grid cell (x, y) = (cx mod 128, cy mod 128) by m. A lane takes one bin per core cycle. Note that m = 0 passes a threshold of 0 and makes an update that adds nothing.
+A bin that passes every step becomes an update of grid cell (x, y) = (cx mod 128, cy mod 128) by m. Note that m = 0 passes a threshold of 0 and makes an update that adds nothing.
+
+A lane takes one bin per core cycle, one sensor word every two cycles, while its updates can leave. Each update goes to the partition that owns its cell (see Grid), and the lane holds 8 credits for each partition, one for each entry of its buffer in the crossbar. Each partition's crossbar output takes one update per cycle from the four lanes' buffers, round robin, and only while the bank that the update is for has room in its queue. When the lane's next update finds no credit for its partition, the whole lane stalls: it takes no bin, and its later updates, for any partition, wait behind that one until a credit comes back. Without such a stall a lane takes exactly T / 2 words in a frame timeout of T cycles, counted from the cycle in which it receives the start. When lanes' updates meet at one partition's output, or a bank's queue is full, it takes fewer.
 
 Grid
 ----
@@ -229,7 +231,7 @@ The next frame's sensor words wait in the staging FIFOs while a frame drains, re
 Safety status
 -------------
 
-``safety_status`` is registered. Bits marked "frame" collect events from the end of the previous frame to the end of this one, and change only at a frame end. Live bits follow the state within two cycles.
+``safety_status`` is registered. Bits marked "frame" collect events from the end of the previous frame to the end of this one, and change only at a frame end. The live bits other than ``link_down`` follow the state within two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +263,7 @@ Safety status
    * - 11
      - ``link_down``
      - live
-     - A staging FIFO is in reset or flushing
+     - A staging FIFO is in reset or flushing (timing below the table)
    * - 12
      - ``frame_active``
      - live
@@ -279,7 +281,11 @@ Safety status
      - live
      - Toggles at every frame end
 
-All bits are 0 after a core reset.
+``link_down`` lags the reset pins by more than two cycles, because each reset reaches the core through a synchronizer. It rises on the fourth core clock edge after a ``sen{i}_rst_n`` is asserted, or on the fifth if the reset falls just before an edge. It falls on the 15th to 18th core clock edge after that ``sen{i}_rst_n`` is released, once both sides of the FIFO have flushed.
+
+All bits are 0 while the core is in reset. After it, ``link_down`` rises on the third or fourth core clock edge after ``rst_n`` rises, stays 1 until every staging FIFO has flushed, and is 0 again by the 15th edge.
+
+These bounds hold with every link clock running at 100 MHz and the core clock at 120 MHz, at any phase between them. A flush waits for its link side, so after a reset ``link_down`` stays 1 for as long as that link's clock is stopped.
 
 Resets
 ------
@@ -294,9 +300,9 @@ Every reset is asserted asynchronously and released through a synchronizer in it
    * - ``rst_n``
      - Resets the core, every register and the frame state. Both sides of every staging FIFO flush, and the FIFO contents are lost. After release, every bank writes 0 to all its words before it takes an update, and ``cfg_tready`` stays 0 until then. Each link's write side keeps its place in the spectrum that it is receiving. A write side that was inside a spectrum discards the rest of that spectrum up to and including its ``tlast``, and one that was between spectra discards nothing, so every sensor delivers its next whole spectrum to the next frame.
    * - ``sen{i}_rst_n``
-     - Resets link domain i. Both sides of staging FIFO i flush. After release, the write side discards words up to and including the next word with ``tlast``, because it cannot know where the sensor is in its spectrum. If lane i had taken a word of its spectrum and not its last, that spectrum ends at once and sensor i is flagged incomplete. The core, the other links and the grid carry on.
+     - Resets link domain i. Both sides of staging FIFO i flush, and the words in its SRAM and its prefetch buffer are lost. After release, the write side discards words up to and including the next word with ``tlast``, because it cannot know where the sensor is in its spectrum. If lane i had taken a word of its spectrum and not its last, that spectrum ends at once and sensor i is flagged incomplete. The core, the other links and the grid carry on.
 
-A flush is carried out synchronously on each side. Each side learns of the other side's reset through a synchronizer that holds the request until the side has flushed. Until both sides have flushed and left reset, the read side offers no word and ``sen{i}_tready`` is 0. Because the write side learns of a core reset only through its synchronizer, ``sen{i}_tready`` falls on one of the first four link clock edges after ``rst_n`` is asserted, never in the middle of a link cycle, and words accepted on those edges are discarded with the flush. Words accepted then still move the write side's place in the spectrum. After a link reset the read side may likewise still deliver words written before it for up to 3 core cycles, and then sends the marker. ``sen{i}_tready`` also falls while four spectrum ends are waiting in the FIFO, since the end positions are held in a 4-entry table beside the data, so a FIFO never holds more than four whole spectra. A reset gives at most one marker between two words. A link reset that falls within a core reset shares its marker, and one soon after a core reset may add a second marker, which the lane discards. ``cfg_tready`` and ``rd_tvalid`` are 0 while the core is in reset. No port accepts a transfer while the logic behind it is in reset.
+A flush is carried out synchronously on each side. Each side learns of the other side's reset through a synchronizer that holds the request until the side has flushed. Until both sides have flushed and left reset, the read side offers no word and ``sen{i}_tready`` is 0. Because the write side learns of a core reset only through its synchronizer, ``sen{i}_tready`` falls on one of the first four link clock edges after ``rst_n`` is asserted, never in the middle of a link cycle, and words accepted on those edges are discarded with the flush. Words accepted then still move the write side's place in the spectrum. After a link reset the read side may likewise still deliver words written before it for up to 3 core cycles, and then sends the marker. A reset gives at most one marker between two words. A link reset that falls within a core reset shares its marker, and one soon after a core reset may add a second marker, which the lane discards. ``cfg_tready`` and ``rd_tvalid`` are 0 while the core is in reset. No port accepts a transfer while the logic behind it is in reset.
 
 Where requests meet
 -------------------
@@ -349,7 +355,7 @@ The partition ``dbs_lane`` holds lane i and the banks of partition i, where i is
      - An update leaving the lane
    * - ``lane_upd_credit[3:0]``
      - in
-     - One pulse for each update that leaves the crossbar's buffer for partition k (bit k); 4 credits per partition
+     - One pulse for each update that leaves the crossbar's buffer for partition k (bit k); 8 credits per partition
    * - ``grid_upd_valid``, ``grid_upd_data[29:0]``
      - in
      - An update for one of this partition's banks

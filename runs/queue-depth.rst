@@ -30,3 +30,5 @@ The specification sets ``UPDATE_QUEUE_DEPTH`` after the first synthesis to the d
 Depth 4 misses the rate (2.18, as the plan expected at 2.2), so it is out. Of the depths that reach 2.5, depth 8 comes nearest 17,000 cells, so the depth stays at 8. No depth comes near the estimate itself: the partition at depth 8 has 20,462 logic cells, 20% over 17,000 and well inside the limit of 34,000. The estimate is therefore corrected to about 20,500 cells per partition, and nothing was added or taken away to meet it. The lane alone is about 9,100 cells (its seven multipliers are radix-4 Booth trees in carry-save form) and each bank about 2,900.
 
 Depths 9 to 11 and 13 to 15 were not synthesized, since the cell count grows steadily by about 500 cells per entry and every depth above 8 is farther from 17,000.
+
+The workload run alone did not represent the required use, and the update-rate record in runs/ later set the depth to 10 with 8 lane credits per destination.

@@ -456,3 +456,23 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0
      - 578,638 (no cell changed)
      - 56bed5e
+   * - lane-rate-1
+     - ``dbs_lane``
+     - routed, sign-off run stopped after its timing checks (update-rate change, depth 10)
+     - -0.00015 (func, ``lane_upd_data[23]``, sign-off)
+     - -0.00015
+     - not read
+     - not read
+     - not run
+     - not read
+     - 291f5d5 without the setup margin
+   * - lane-rate-2
+     - ``dbs_lane``
+     - routed, full sign-off run: SIGNOFF FAIL (slack), mutants open
+     - -0.021 (func, ``lane_upd_data[23]``, sign-off)
+     - -0.021
+     - +0.091 slow, -0.007 fast (sign-off)
+     - not read
+     - 0
+     - 447,984
+     - 291f5d5

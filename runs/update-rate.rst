@@ -1,0 +1,119 @@
+Update rate on four-radar scenes
+================================
+
+Release 1.1 measured its update rate on the workload run alone (2.773 updates per core cycle). Two compact scenes of four corner radars with every bin passing, now frames 2 and 3 of the ``hotspot`` case, gave 2.432 and 2.358, and ``make rate-scenes``, 64 random cars of the same kind, found 34 below 2.5, down to 2.136. The figures below come from ``scripts/choose_queue_depth.sh`` (run rate-1), which synthesizes the partition at each point with the flow's settings, runs ``workload`` and ``hotspot`` in Verilator and then the 64-car sweep. Release 1.1's RTL is the point with 4 credits and depth 8.
+
+Cause
+-----
+
+The four sensors start their spectra together, and their arcs of cells lie a few cells apart, so for long stretches two or all four lanes send to one partition, whose crossbar output takes one update per cycle. With 4 credits per destination, exactly what the 4-cycle credit loop needs, a lane stalled whole at its first update for the busy partition, and its later updates for idle partitions waited behind it while those partitions' outputs had nothing to grant. The 8 bank credits of each crossbar output add the rest. From a grant to the return of its credit takes about 7 cycles (output register, partition input register, queue, the bank's credit register, the partition's and the top's credit registers), so while a bank takes one update a cycle nearly all of its queue's 8 credits are in transit, and the queue holds few updates for the issue stage to pick runs of one word from.
+
+Attempts
+--------
+
+1. Sort queues in the lane, one per destination of 8 entries, sending round robin from whichever queue's partition has a credit, at a queue depth of 9. Scenes A and B gave 2.725 and 2.685, the workload 3.162. It added about 960 flops per partition, so the partition's cells rose to about 454,000 um2 at scan-flop area. The fixed outline holds 691,000 um2 beside its SRAMs, so utilization at floorplan would be 66% against the start of 52%, and the outline cannot grow. A review of it found 2 of its own 64 cars still below 2.5 (down to 2.317), and sort queues of 16 and 32 entries gave 2.463 and 2.561 on the worst one. The variant's RTL is not kept.
+2. 8 credits per lane and destination, with the crossbar's 16 buffers at 8 entries, so that the run-ahead storage sits at the top, which has room, and the partition changes only in its credit counters. At queue depth 9 this cut the sweep's misses from 22 (4 credits, depth 9) to 7.
+3. The queue depth, from 8 to 12, at 8 credits. Depth 10 is the deepest that the outline holds at the start utilization (52% within the floorplan check's 3 points). Depths 11 and 12 leave 3 and 4 cars below 2.5, with lower minimums than depth 10, and would not fit.
+
+.. list-table:: Run rate-1 (updates per core cycle; utilization at floorplan from the flow for depths 9 and 10, estimated from the synthesized area for 8 and 12)
+   :header-rows: 1
+
+   * - Credits, depth
+     - Partition logic cells
+     - Utilization
+     - Workload
+     - Scene A, B
+     - Sweep below 2.5, lowest
+   * - 4, 8 (release 1.1)
+     - 20,462
+     - 51.6%
+     - 2.773
+     - 2.432, 2.358
+     - 34, 2.136
+   * - 4, 9
+     - 20,591
+     - about 52.5%
+     - 2.803
+     - 2.644, 2.517
+     - 22, 2.159
+   * - 8, 8
+     - 20,443
+     - about 51.6%
+     - 3.058
+     - 2.507, 2.581
+     - 13, 2.239
+   * - 8, 9
+     - 20,689
+     - 52.8%
+     - 3.094
+     - 2.722, 2.710
+     - 7, 2.309
+   * - 8, 10 (kept)
+     - 21,578
+     - 54.6%
+     - 3.131
+     - 2.741, 2.734
+     - 4, 2.388
+   * - 8, 11
+     - 21,806
+     - about 56%
+     - 3.117
+     - 2.772, 2.742
+     - 3, 2.369
+   * - 8, 12
+     - 22,479
+     - about 57.6%
+     - 3.150
+     - 2.761, 2.785
+     - 4, 2.367
+
+The bench's lines for scene B on release 1.1 and on the kept design::
+
+   ERROR at core cycle 88214: rate frame 3: 2.358 updates per cycle, below the minimum of 2.500
+   rate frame 3: 65536 updates, 23974 core cycles from frame start to readout
+
+The sweep's last lines on the kept design::
+
+   lowest 2.388 (scene_010), 4 of 64 scenes below 2.5 updates per cycle
+   RATE SCENES FAIL: 4 of 64 scenes are below 2.5 updates per cycle
+
+What is still missed
+--------------------
+
+The four cars still below 2.5 all have D = 256 and G = 64. Counters on scene 10 at depth 9 show each lane waiting for a credit in 22 to 42% of the frame's 28,386 cycles, while each crossbar output has all four of its buffers empty in 35 to 47% of them and waits on a bank credit in at most 1.1%, and the bank queues never fill (mean occupancy 0.4 to 0.64). The lane's stall at its first update for a busy partition is still what limits them. More storage per lane and destination removes it: 16 credits and 16-entry buffers give every car at least 2.5 (depth 10: lowest 2.522, workload 3.540, scenes A and B 2.932 and 2.904). The top synthesized with 16 credits (the flow's synthesis, with ``LANE_UPD_CREDITS`` set to 16 in a copy) comes to 38,785 cells, 33,890 of them logic, against its limit of 26,000, so that design is out. Storage that a lane's four destinations share, which the lane could pass a blocked update through, would go to the cause at less cost. It has not been tried, and the miss stands in ``signoff/pending`` as ``update-rate-scenes``.
+
+Partition layout
+----------------
+
+The partition of this RTL was taken through its flow twice in the working build, with its outline fixed (54.6% utilization at floorplan), and the sign-off command run on each. It is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup repair margin
+     - Sign-off result
+   * - lane-rate-1
+     - 0
+     - setup: ``lane_upd_data[23]`` 0.15 ps short of its 7.0 ns output budget; every other check run passed (DRC, power, IR and the function checks were stopped, since the run was to be repeated)
+   * - lane-rate-2
+     - 50 ps
+     - setup: ``lane_upd_data[23]`` 21 ps short; hold at fast: one scan path into ``u_input.entry_data[110]``, 7 ps short (mode func and shift); mutants 25 of 30 (85% needed, see the mutants record); every other check passed, with 0 DRC and 0 router violations, IR drop 0.043%, 25.3 mW, LVS clean
+
+In lane-rate-2 the partition's flops see their clock at 2.363 ns on average at slow, against 1.742 ns in release 1.1, and its clock skew is 0.651 ns. The longer insertion has not been traced. The top balances its own flops against it, so it matters for the top's next run.
+
+The sign-off report shows why the margin made the port path worse::
+
+   2.2779 ^ u_pipe.lane_upd_data[23]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+   2.6186 v u_pipe.lane_upd_data[23]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   3.3017 v hold8717/X (sg13g2_dlygate4sd3_1)
+   3.5766 v lane_upd_data[23] (out)
+   ...
+   fail output_setup/func/slow_1p08V_125C: -0.020944 ns (at least 0)
+
+The port register is clocked behind the lane pipeline's clock gate and its tree, at 2.28 ns. The flow's hold repair, with its 100 ps margin, put a 0.68 ns delay cell on this one bit, and the path then misses its 7.0 ns setup budget. Why the flow saw a hold miss on this bit has not been traced. The partition stands with these two misses in ``signoff/pending``. The top's flow, the accumulator change on this partition and flat timing were not run to the end.
+
+Cost
+----
+
+The top's 16 crossbar buffers grow from 4 to 8 entries, about 1,900 flops, which takes the top from 15,404 to about 21,100 logic cells (limit 26,000). The partition grows by about 1,100 logic cells, most of them in the two bank queues. The top's new flops go on its core-domain chains 16 to 19, which grow by about 490 flops each, so the longest chain, and with it the shift length, rises from 1,136 to about 1,620 flops. That is an estimate from the flop count until the top is laid out again.

@@ -8,9 +8,9 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-**Release 1.1 (commit 56bed5e) is the signed-off release; the previous release is 1.0 (commit 8fcfa3d).** Its `make signoff`, one call in a clean clone on an empty build folder with nothing pulled, ran 32 steps in 6 h 48 min with none failing, gave SIGNOFF PASS and passed the release bars at all four levels (`dbs_lane` 29 checks, `dbs_top` 30, `dbs_lane_eco` 30, `dbs_top_eco` 31), with every own check passing; its record is `runs/release-1.1.rst`. Release 1.1 changes the top's flow only (clock tree stage, scan order of chains 16 to 23, repair rounds on the sign-off parasitics); the partition databases are byte for byte those of release 1.0's flow and the RTL stays frozen at bb294a9.
+**Release 1.1 (commit 56bed5e) is the signed-off release; the previous release is 1.0 (commit 8fcfa3d).** Its `make signoff`, one call in a clean clone on an empty build folder with nothing pulled, ran 32 steps in 6 h 48 min with none failing, gave SIGNOFF PASS and passed the release bars at all four levels (`dbs_lane` 29 checks, `dbs_top` 30, `dbs_lane_eco` 30, `dbs_top_eco` 31), with every own check passing; its record is `runs/release-1.1.rst`.
 
-Closed in release 1.1: the clock balance across levels (the partitions' and the top's `clk` flop means within 0.030 ns at slow and 0.044 ns at fast in flat timing). Open, each in `signoff/pending` with its figure and cause: the top's own clock spread (0.460 ns against 0.4 after three attempts; the SRAM capture leaves between `u_fifo0` and `u_fifo1` and one flop behind a repair round's leaf buffer), and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case.
+**The RTL has changed since release 1.1, so the present tree is not signed off.** The update rate with every bin passing was measured on the workload alone, and four-radar scenes fell below 2.5 updates per cycle. Each lane now holds 8 credits per destination against crossbar buffers of 8 entries, and the bank queues hold 10 updates (`runs/update-rate.rst`). The scenes of the testbench now reach 2.5, but 4 of the 64 cars of `make rate-scenes` stay below it, down to 2.388, so **the update-rate target is not met** and stands in `signoff/pending` as `update-rate-scenes` after three attempts. The partition of this RTL has been laid out within its fixed outline (54.6% utilization at floorplan, run lane-rate-2), and its sign-off run misses on two timing items, `lane_upd_data[23]`'s output budget by 21 ps and one scan path's hold at fast by 7 ps, which stand in `signoff/pending`. Its mutant draw changed with the RTL and catches 25 of 30 (85% needed), also in `signoff/pending`. The top, the accumulator change on the new partition, flat timing and a `make signoff` of this tree have not been run to the end. Open from release 1.1, each in `signoff/pending` with its figure and cause: the top's own clock spread (0.460 ns against 0.4 after three attempts) and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case.
 
 | Release 1.1 target (slow unless named) | Goal | Release 1.0 | Release 1.1 |
 |---|---|---|---|
@@ -24,7 +24,7 @@ Closed in release 1.1: the clock balance across levels (the partitions' and the 
 
 ## Targets and results
 
-Every figure names its run; "release run" is the `make signoff` of release 1.1 (commit 56bed5e), the signed-off release. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
+Every figure names its run; "release run" is the `make signoff` of release 1.1 (commit 56bed5e), the signed-off release, and "rate-1" is the update-rate record's run on the present RTL. Rows of the release run describe release 1.1's design, not the present tree. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -49,11 +49,11 @@ Every figure names its run; "release run" is the `make signoff` of release 1.1 (
 | Port register skew, clock skew at the top, slow | sign-off limits | 0.194 ns, 0.438 ns (passed) | release run |
 | Static IR drop | 1.5% per rail at each level | partition 0.058% at 23.0 mW; top 0.200% at 130.1 mW | release run |
 | Antenna, stricter deck (own check) | ratio 200 | 0 markers on the partition, the top and the top on the changed partition | `make antenna-strict-lane`, `make antenna-strict-top`, `make antenna-strict-top-eco`, release run |
-| Updates per core cycle, every bin passing | at least 2.5 | 2.773 | bench workload run, release run |
+| Updates per core cycle, every bin passing | at least 2.5 on every rate scene | workload 3.131, scenes A 2.741 and B 2.734 (release 1.1: 2.773, 2.432, 2.358); 4 of 64 sweep cars below 2.5, lowest 2.388 (34, 2.136), **missed** | bench workload and hotspot runs and `make rate-scenes`, rate-1 |
 | Update latency without contention | 5 core cycles | 4 (bank 0) and 5 (bank 1), longest 5 over 2,323 and 2,030 updates | `scripts/update_latency.sh`, release run |
 | Partition cells | 17,000 estimated, 34,000 limit | 20,462 logic cells (21,837 with buffers) | release run sign-off synthesis count |
 | Top cells | 13,000 estimated, 26,000 limit | 15,399 logic cells (16,569 with buffers) | release run sign-off synthesis count |
-| Update queue depth | 4 to 16, planned 8 | 8 | queue-depth record |
+| Update queue depth | 4 to 16, planned 8 | 10 (8 in release 1.1) | update-rate record |
 | RTL line and branch coverage | 90% | partition 98.9% lines, 97.5% branches; top 99.1% lines, 98.1% branches | release run |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 86.7% and 80.0%, top 93.3% and 90.0% (passed); survivors listed in the mutants record | release run |
 
@@ -65,4 +65,4 @@ The project needs these installed tools: the `signoff` command (the project's si
 
     make ci
 
-It runs the model's tests, checks that the generated cases are current, runs the sign-off command's lock, design, bench and mutant checks at both levels, applies the accumulator change's patches and runs the patched model's tests and the lock, design and bench checks of both changed levels, runs the update latency check, takes the partition through global placement with its floorplan checks, and runs the sign-off command's early checks on both levels. The last line counts the steps that passed and failed.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks at all four levels (`dbs_lane`, `dbs_top`, and the accumulator change's `dbs_lane_eco` and `dbs_top_eco` on the patched sources). It also runs the model's tests and checks that the generated cases are current, for the frozen and the patched sources, runs the stricter antenna deck's sample, the four-state reset run and the update latency check, takes the partition through global placement with its floorplan checks, synthesizes the top, and runs the sign-off command's early checks on the placed partition and on the top's netlist. The last line counts the steps that passed and failed.
