@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ a/model/dbs_model.py b/model/dbs_model.py
 --- a/model/dbs_model.py	2026-12-24 18:43:26.680590758 +0000
-+++ b/model/dbs_model.py	2026-12-24 20:53:22.414584190 +0000
++++ b/model/dbs_model.py	2026-12-24 23:03:30.474000466 +0000
 @@ -69,7 +69,7 @@
      sensors: list = field(default_factory=lambda: [Sensor() for _ in range(SENSORS)])
      next_x: int = 0
@@ -48,8 +48,8 @@ diff -ruN -x __pycache__ a/model/dbs_model.py b/model/dbs_model.py
              total += self.grid[y][x]
              if total > CELL_MAX:
 diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-24 20:41:11.078873114 +0000
-+++ b/model/gen_cases.py	2026-12-24 20:55:03.735803030 +0000
+--- a/model/gen_cases.py	2026-12-24 23:02:03.126473060 +0000
++++ b/model/gen_cases.py	2026-12-24 23:03:30.474560165 +0000
 @@ -2,6 +2,7 @@
  """Write the testbench's cases into tests/cases from the reference model."""
  
@@ -130,7 +130,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      case.rate_frames = [1]
      case.minimum_rate = MINIMUM_RATE
      return case
-@@ -954,8 +961,140 @@
+@@ -987,8 +994,140 @@
      return case
  
  
@@ -274,7 +274,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  def main():
 diff -ruN -x __pycache__ a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py	2026-12-24 18:43:26.681814892 +0000
-+++ b/model/test_model.py	2026-12-24 20:53:22.416231992 +0000
++++ b/model/test_model.py	2026-12-24 23:03:30.475250956 +0000
 @@ -140,7 +140,7 @@
          self.assertEqual((sensor.speed, sensor.hc, sensor.hs), (300, -ONE, 5))
          self.assertEqual((sensor.pos_x, sensor.pos_y, sensor.side), (-3 * ONE, 7, 1))

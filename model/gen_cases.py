@@ -778,6 +778,35 @@ def sequence_frame(case, rng):
     return case.frame(spectra)
 
 
+# A run to one word whose second update waits on the read stage and whose third arrives while the
+# second waits. Once the word is written the second reads it, and the third must follow it, which
+# it knows only from the same-word bit of their pair of queue slots.
+WAITING_RUN = ("waiting run", (0, 2, 3), (0, 0, 0))
+
+
+def bank_one_frame(case, rng):
+    """Lane 0 sends the pipeline model's sequences and waiting runs to bank 1 of partition 0, the other
+    lanes stay below the threshold."""
+    ox, oy = case.origin
+    x = ox + 36 + (2 - ox - 36) % 8
+    y = oy + (2 - oy) % 4
+    walk = Sensor(speed=0, hc=4 * ONE, hs=0, pos_x=x * ONE, pos_y=fixed(y + Fraction(1, 2)),
+                  threshold=PATTERN_THRESHOLD, dlim=255, half_doppler=8, gates=32)
+    quiet = [with_changes(walk, pos_x=walk.pos_x + 8 * ONE * index) for index in range(1, SENSORS)]
+    case.configure(setup_packets([walk] + quiet, case.origin))
+
+    sequences = [WAITING_RUN] + SEQUENCES[:-1] + [WAITING_RUN, WAITING_RUN] + SEQUENCES[-1:]
+    placed = place_sequences(cell_labels(walk, case.origin), sequences, 0, False)
+    assert all(owner(*lane_bin(walk, case.origin, *bins_of(walk)[n], 0xFFFF))[:2] == (0, 1) for n, _ in placed)
+    magnitudes = [rng.randrange(PATTERN_THRESHOLD) for _ in range(2 * walk.words)]
+    for n, (name, offsets, _) in placed:
+        low, high = (33000, 0xFFFF) if name == "saturating" else (PATTERN_THRESHOLD, 9000)
+        for offset in offsets:
+            magnitudes[n + offset] = rng.randint(low, high)
+    spectra = [spectrum(magnitudes)] + [quiet_spectrum(rng, sensor) for sensor in quiet]
+    return case.frame(spectra)
+
+
 def hazards():
     """W, X, W to one bank at spacings of 1 to 4, distinct words into one bank, a bank's only update, and the
     pipeline model's sequences."""
@@ -829,6 +858,10 @@ def hazards():
 
     # frame 3: the pipeline model's sequences, each lane in a bank of its own partition
     result = sequence_frame(case, rng)
+    assert result.status == 1 << SATURATED
+
+    # frame 4: the same sequences and waiting runs in bank 1 of partition 0
+    result = bank_one_frame(case, rng)
     assert result.status == 1 << SATURATED
     return case
 

@@ -141,3 +141,66 @@ No survivor is new. The partition's eight are the ones discussed above, at the s
 The run took 26 min 52 s. It was held to 8 of the machine's 15 cores while other flow and sign-off runs shared the machine, so this time is longer than CI's own. The function checks took 17.6 min (top), 21.6 min (changed top), 17.1 min (partition) and 18.0 min (changed partition), and the foreground steps 14.1 min, of which 8.5 min was the partition's flow through global placement.
 
 The -j values in ``scripts/ci.sh`` come from runs of the same commit outside CI. At -j 4 beside another run of 4 threads, the top's function checks took 13.3 min (46 CPU minutes). At their CI values and side by side (7 threads), the changed top took 15.3 min at -j 3 (43 CPU minutes), the partition 13.4 min and the changed partition 14.6 min at -j 2 (26 and 28 CPU minutes). The partitions start after the flow step, which takes about 4 min on its own, so CI on all 15 cores should end after about 19 min, with the changed partition last.
+
+Survivors of the update-rate draw (update-rate)
+-----------------------------------------------
+
+The update-rate change (commit 291f5d5: 8 lane credits per destination, bank queues of 10) redrew the partition's mutants. CI caught 25 of 30 (83.3%, bar 85%) and 17 of 20 in control logic, the same at the changed partition. We applied mutants 17, 21 and 96 by hand to a scratch copy of the RTL, in partition 0 only, and ran the bench on them (17 passes all twelve runs). We also drove a scratch bench of one bank with 21,000 random update sequences over two to four words, one update a cycle at most and with the top's credit delay, and compared every word with the sum of its increments. The CSV names a pair bit only as "the value after", so we took the bit from the sign-off command's mutated netlist (mutant 21 is bit 23 of ``same_q``, mutant 96 bit 38).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Verdict
+     - Why
+   * - 11, ``dbs_lane_grid`` line 172, ``update_valid`` stuck at 0 in ``bank_idle``
+     - Timing only, inside the Interface's limit
+     - As in the draw above. ``frm_bank_idle`` falls one cycle later, within the 7 cycles that the Interface (Partition ports) allows
+   * - 17, ``dbs_bank_queue`` line 181, ``at_read_q`` of slot 3 loaded on the inverted condition, bank 1
+     - Equivalent
+     - See below. The bank bench sees no wrong word, only 1,653 stalled sends instead of 1,650
+   * - 19, ``dbs_bank_queue`` line 205, held value of ``older_q[42]`` (slots 7 and 8) inverted, bank 0
+     - Equivalent, slot 8 never filled
+     - Needs nine queued updates. It would also change only the issue order
+   * - 21, ``dbs_bank_queue`` line 202, ``same_q[23]`` (slots 2 and 9) written 0 when slot 9 fills, bank 1
+     - Equivalent, slot 9 never filled
+     - Needs ten queued updates
+   * - 29, ``dbs_bank`` line 282, ``issue_skip_read`` stuck at 0 in ``port_enable``, bank 1
+     - Equivalent, unused reads
+     - As mutant 27 of the draw above
+   * - 96, ``dbs_bank_queue`` line 205, ``enqueue[5]`` stuck at 1 for ``same_q[38]`` (slots 5 and 9), bank 1
+     - Equivalent, slot 9 never filled
+     - The bit is read only while slot 9 holds an update
+   * - 98 and 108
+     - Equivalent
+     - As in the draw above
+
+The occupancy argument of the draw above still holds with ten credits. Any six cycles (seven for bank 1) in which a queue is never empty contain at least two issues, so a queue holds at most 10 - 2 = 8 updates, and slots 8 and 9 never take one in either bank. Over the twelve runs the scratch probe saw at most 8 in bank 0 (``hazards`` frame 1) and 7 in bank 1 (``workload`` and ``random``). With the whole matrix of bank 1 stuck at 0 instead of bit 23 alone, ``workload``, ``random`` and ``hotspot`` fail, so the bench does see a same-word fault on slots that fill.
+
+Mutant 17 looked like a lost merge, so we checked it closely. Let W issue in cycle t - 1 and a new update of W enter slot 3 in cycle t. The flag is read in t + 1 and t + 2, and from t + 3 on W's write-back holds reads back until W is written. Slots 0 to 2 are full and older in cycle t. None of them is on W, because a queued update of W follows W's issue at once and slot 3 then becomes a follower too. At most two of them issue in t and t + 1, so for slot 3 to read early, an older update must still be held back in t + 1 or t + 2 by its own read or capture flag, since a follower would go first. An update that was queued when its word issued follows it, so such a flag comes only from arriving while the word is in the issue or read stage. Only the update that arrived in t - 1 can have one, and it ends in t + 1. In t + 1 another older update is therefore ready or a follower, and in t + 2 every older update is, so slot 3 never reads W while W is in flight.
+
+We kept one new stimulus. Frame 4 of ``hazards`` sends the bank pipeline model's sequences and three waiting runs (W at cycles 0, 2 and 3) to bank 1 of partition 0, which frame 3 does not reach. It does not kill mutant 21, whose bit needs slot 9, but it fails on the whole same-word matrix of that bank stuck at 0, where the old ``hazards`` passed. ``hazards`` now simulates 269 us instead of 217 us. In the sign-off run below it took 3.0 s (2.5 s in CI's run), and the twelve runs took 34.5 s together.
+
+We ran ``signoff run signoff/dbs_lane.toml --only lock,design,bench,coverage,mutants`` on 291f5d5 with this change, and the same for ``dbs_lane_eco`` after ``make eco-sources``. Lock, design, bench and coverage passed at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All
+     - Control
+     - Survivors
+   * - CI at 291f5d5
+     - 25 of 30 (83.3%)
+     - 17 of 20 (85%)
+     - 11, 17, 19, 21, 29, 96, 98, 108
+   * - ``dbs_lane`` with frame 4 of ``hazards``
+     - 25 of 30 (83.3%)
+     - 17 of 20 (85%)
+     - 11, 17, 19, 21, 29, 96, 98, 108
+   * - ``dbs_lane_eco`` with frame 4 of ``hazards``
+     - 25 of 30 (83.3%)
+     - 17 of 20 (85%)
+     - 11, 17, 19, 21, 29, 96, 98, 108
+
+The bar of 85% is still missed, and no bench run can meet it on this draw, since every survivor is equivalent in the design or changes only timing inside a documented limit.
