@@ -140,7 +140,7 @@ No survivor is new. The partition's eight are the ones discussed above, at the s
 
 The run took 26 min 52 s. It was held to 8 of the machine's 15 cores while other flow and sign-off runs shared the machine, so this time is longer than CI's own. The function checks took 17.6 min (top), 21.6 min (changed top), 17.1 min (partition) and 18.0 min (changed partition), and the foreground steps 14.1 min, of which 8.5 min was the partition's flow through global placement.
 
-The -j values in ``scripts/ci.sh`` come from runs of the same commit outside CI. At -j 4 beside another run of 4 threads, the top's function checks took 13.3 min (46 CPU minutes). At their CI values and side by side (7 threads), the changed top took 15.3 min at -j 3 (43 CPU minutes), the partition 13.4 min and the changed partition 14.6 min at -j 2 (26 and 28 CPU minutes). The partitions start after the flow step, which takes about 4 min on its own, so CI on all 15 cores should end after about 19 min, with the changed partition last.
+At commit 367bd61, with the update-rate change and hazards frame 4, a clean-clone CI with the machine to itself passed all 16 steps in 21 min 54 s, the partitions' function checks ending open on their mutant bars (see the update-rate draw below), which signoff/pending lists. The -j values in ``scripts/ci.sh`` come from runs of commit 90b4cfa outside CI. At -j 4 beside another run of 4 threads, the top's function checks took 13.3 min (46 CPU minutes). At their CI values and side by side (7 threads), the changed top took 15.3 min at -j 3 (43 CPU minutes), the partition 13.4 min and the changed partition 14.6 min at -j 2 (26 and 28 CPU minutes). The partitions start after the flow step, which takes about 4 min on its own, so CI on all 15 cores should end after about 19 min, with the changed partition last.
 
 Survivors of the update-rate draw (update-rate)
 -----------------------------------------------
