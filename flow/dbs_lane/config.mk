@@ -120,12 +120,14 @@ export SETUP_SLACK_MARGIN = 0.05
 
 # Routing
 # Every input port and every SRAM input that logic drives gets a diode beside
-# its pin before global routing (antenna.tcl). Antenna repair then runs after
-# global and after detailed routing, as the flow does by default. Repair and
-# antenna diodes add cells, which join the supply nets before the database is
-# written.
-export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/antenna.tcl
-export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/connect.tcl
+# its pin before global routing (antenna.tcl, from grt_pre.tcl). Antenna repair
+# then runs after global and after detailed routing, as the flow does by
+# default. Global routing's timing repair leaves the update ports' nets alone
+# (grt_pre.tcl), and a scan input that it leaves within the hold margin gets a
+# delay cell of its own after it (grt_post.tcl). Repair and antenna diodes add
+# cells, which join the supply nets before the database is written.
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/grt_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(LANE_FLOW)/connect.tcl
 
 # Filler cells alone. The kit's decap cells break Metal1 spacing (M1.b) beside

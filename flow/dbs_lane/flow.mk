@@ -31,7 +31,7 @@ LANE_HOOKS_floorplan = $(addprefix flow/dbs_lane/, outline.tcl pins.tcl scan.tcl
   flow/common/tracks.tcl flow/common/fastroute.tcl
 LANE_HOOKS_place = flow/dbs_lane/chains.tcl flow/dbs_lane/connect.tcl
 LANE_HOOKS_cts = flow/dbs_lane/sram_clock.tcl flow/dbs_lane/cts.tcl
-LANE_HOOKS_route = flow/dbs_lane/antenna.tcl
+LANE_HOOKS_route = $(addprefix flow/dbs_lane/, grt_pre.tcl antenna.tcl grt_post.tcl connect.tcl)
 LANE_RESULTS_synth = *
 LANE_RESULTS_floorplan = [2-6]_*
 LANE_RESULTS_place = [3-6]_*
