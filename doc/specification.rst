@@ -330,6 +330,6 @@ After sign-off, every increment is clamped to a ceiling before it is added, beca
 
 The ceiling register is written like the next origin, from the word of an accepted packet as it passes the partition's configuration decode. A new ceiling therefore applies from the next frame on, and because packets cannot arrive during a frame, one frame always sees one ceiling. The register has its own clock gate and an asynchronous reset like the other settings, and the ceiling reaches both banks as a plain registered value.
 
-Each bank clamps the increment on its way from the issue stage into the read stage register (``read_increment``), a stage ahead of the capture stage, where the increment is placed in its cell. The clamp is a 16-bit compare and a select and adds nothing to the merge loop (capture register, merge register, saturating add) or to the SRAM read path. We chose this register because it is the last place where the increment is still 16 bits wide. Clamping one stage later, in the capture stage, would change the logic of all 64 addend flops of each bank instead of 16. The saturating add and the saturation flag are unchanged and work on the clamped increment.
+Each bank clamps the increment on its way from the issue stage into the read stage register (``read_increment``), a stage ahead of the capture stage, where the increment is placed in its cell. The clamp is a 16-bit compare and a select and adds nothing to the merge loop (capture register, merge register, saturating add) or to the SRAM read path. The clamp sits in this register because it is the last place where the increment is still 16 bits wide. Clamping one stage later, in the capture stage, would change the logic of all 64 addend flops of each bank instead of 16. The saturating add and the saturation flag are unchanged and work on the clamped increment.
 
 The change goes in as an edit of the frozen routed partition, with the same outline and pins. The new registers are the 16 ceiling flops and their clock gate, and the only registers whose logic changes are the 16 ``read_increment`` flops of each bank. Every other register keeps its name and its logic. The ceiling flops are stitched into a scan chain ahead of a ``scan_out`` pin.

@@ -30,7 +30,7 @@ The bench has 12 runs after this change and takes 29 s on the RTL.
 Survivors of the partition's draw
 ---------------------------------
 
-The partition's sign-off run (``signoff run signoff/dbs_lane.toml``) draws its mutants in ``dbs_lane`` as instance ``dut.u_lane0`` of the top-level testbench. Eight survived, four in each draw, which still meets the bars with 26 of 30 and 16 of 20 caught. We applied each one by hand to a scratch copy of the RTL, in ``u_lane0`` only, and built the bench with the sign-off command's Verilator flags. All twelve runs pass on every one of them. We then compared every top-level output with the real RTL's, cycle by cycle, over the twelve runs and 28 scratch cases: eight random cases with readout stalls of 0 to 90% and source gaps of 0 to 50%, and twenty core resets placed from the spectra through the readout and the scroll.
+The partition's sign-off run (``signoff run signoff/dbs_lane.toml``) draws its mutants in ``dbs_lane`` as instance ``dut.u_lane0`` of the top-level testbench. Eight survived, four in each draw, which still meets the bars with 26 of 30 and 16 of 20 caught. Each one was applied by hand to a scratch copy of the RTL, in ``u_lane0`` only, and the bench was built with the sign-off command's Verilator flags. All twelve runs pass on every one of them. Every top-level output was then compared with the real RTL's, cycle by cycle, over the twelve runs and 28 scratch cases: eight random cases with readout stalls of 0 to 90% and source gaps of 0 to 50%, and twenty core resets placed from the spectra through the readout and the scroll.
 
 None of the eight could be killed. Six change no top-level output in any cycle of any case, and the other two change only how many cycles a frame takes. The arguments below show why no run can tell them apart. The bench is unchanged, so it still has twelve runs, which is the most that the sign-off command allows, and takes 29 s.
 
@@ -110,7 +110,7 @@ Bank 0 now writes the merge register back in every cycle in which the capture st
 Coverage and mutants at every level in CI (ci-mutants)
 ------------------------------------------------------
 
-CI now runs the coverage and mutant checks at all four levels, each in the background beside the flow steps. We ran ``make ci`` through the CI entry point in a clean clone of commit 90b4cfa, with that change to ``scripts/ci.sh`` and the Makefile applied but not yet committed, on an empty build folder. All 16 steps passed, and every level met both bars, so ``signoff/pending`` gets no row.
+CI now runs the coverage and mutant checks at all four levels, each in the background beside the flow steps. ``make ci`` ran through the CI entry point in a clean clone of commit 90b4cfa, with that change to ``scripts/ci.sh`` and the Makefile applied but not yet committed, on an empty build folder. All 16 steps passed, and every level met both bars, so ``signoff/pending`` gets no row.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ At commit 367bd61, with the update-rate change and hazards frame 4, a clean-clon
 Survivors of the update-rate draw (update-rate)
 -----------------------------------------------
 
-The update-rate change (commit 291f5d5: 8 lane credits per destination, bank queues of 10) redrew the partition's mutants. CI caught 25 of 30 (83.3%, bar 85%) and 17 of 20 in control logic, the same at the changed partition. We applied mutants 17, 21 and 96 by hand to a scratch copy of the RTL, in partition 0 only, and ran the bench on them (17 passes all twelve runs). We also drove a scratch bench of one bank with 21,000 random update sequences over two to four words, one update a cycle at most and with the top's credit delay, and compared every word with the sum of its increments. The CSV names a pair bit only as "the value after", so we took the bit from the sign-off command's mutated netlist (mutant 21 is bit 23 of ``same_q``, mutant 96 bit 38).
+The update-rate change (commit 291f5d5: 8 lane credits per destination, bank queues of 10) redrew the partition's mutants. CI caught 25 of 30 (83.3%, bar 85%) and 17 of 20 in control logic, the same at the changed partition. Mutants 17, 21 and 96 were applied by hand to a scratch copy of the RTL, in partition 0 only, and the bench ran on them (17 passes all twelve runs). A scratch bench of one bank was also driven with 21,000 random update sequences over two to four words, one update a cycle at most and with the top's credit delay, and every word was compared with the sum of its increments. The CSV names a pair bit only as "the value after", so the bit was taken from the sign-off command's mutated netlist (mutant 21 is bit 23 of ``same_q``, mutant 96 bit 38).
 
 .. list-table::
    :header-rows: 1
@@ -177,11 +177,11 @@ The update-rate change (commit 291f5d5: 8 lane credits per destination, bank que
 
 The occupancy argument of the draw above still holds with ten credits. Any six cycles (seven for bank 1) in which a queue is never empty contain at least two issues, so a queue holds at most 10 - 2 = 8 updates, and slots 8 and 9 never take one in either bank. Over the twelve runs the scratch probe saw at most 8 in bank 0 (``hazards`` frame 1) and 7 in bank 1 (``workload`` and ``random``). With the whole matrix of bank 1 stuck at 0 instead of bit 23 alone, ``workload``, ``random`` and ``hotspot`` fail, so the bench does see a same-word fault on slots that fill.
 
-Mutant 17 looked like a lost merge, so we checked it closely. Let W issue in cycle t - 1 and a new update of W enter slot 3 in cycle t. The flag is read in t + 1 and t + 2, and from t + 3 on W's write-back holds reads back until W is written. Slots 0 to 2 are full and older in cycle t. None of them is on W, because a queued update of W follows W's issue at once and slot 3 then becomes a follower too. At most two of them issue in t and t + 1, so for slot 3 to read early, an older update must still be held back in t + 1 or t + 2 by its own read or capture flag, since a follower would go first. An update that was queued when its word issued follows it, so such a flag comes only from arriving while the word is in the issue or read stage. Only the update that arrived in t - 1 can have one, and it ends in t + 1. In t + 1 another older update is therefore ready or a follower, and in t + 2 every older update is, so slot 3 never reads W while W is in flight.
+Mutant 17 looked like a lost merge, so it was checked closely. Let W issue in cycle t - 1 and a new update of W enter slot 3 in cycle t. The flag is read in t + 1 and t + 2, and from t + 3 on W's write-back holds reads back until W is written. Slots 0 to 2 are full and older in cycle t. None of them is on W, because a queued update of W follows W's issue at once and slot 3 then becomes a follower too. At most two of them issue in t and t + 1, so for slot 3 to read early, an older update must still be held back in t + 1 or t + 2 by its own read or capture flag, since a follower would go first. An update that was queued when its word issued follows it, so such a flag comes only from arriving while the word is in the issue or read stage. Only the update that arrived in t - 1 can have one, and it ends in t + 1. In t + 1 another older update is therefore ready or a follower, and in t + 2 every older update is, so slot 3 never reads W while W is in flight.
 
-We kept one new stimulus. Frame 4 of ``hazards`` sends the bank pipeline model's sequences and three waiting runs (W at cycles 0, 2 and 3) to bank 1 of partition 0, which frame 3 does not reach. It does not kill mutant 21, whose bit needs slot 9, but it fails on the whole same-word matrix of that bank stuck at 0, where the old ``hazards`` passed. ``hazards`` now simulates 269 us instead of 217 us. In the sign-off run below it took 3.0 s (2.5 s in CI's run), and the twelve runs took 34.5 s together.
+One new stimulus was kept. Frame 4 of ``hazards`` sends the bank pipeline model's sequences and three waiting runs (W at cycles 0, 2 and 3) to bank 1 of partition 0, which frame 3 does not reach. It does not kill mutant 21, whose bit needs slot 9, but it fails on the whole same-word matrix of that bank stuck at 0, where the old ``hazards`` passed. ``hazards`` now simulates 269 us instead of 217 us. In the sign-off run below it took 3.0 s (2.5 s in CI's run), and the twelve runs took 34.5 s together.
 
-We ran ``signoff run signoff/dbs_lane.toml --only lock,design,bench,coverage,mutants`` on 291f5d5 with this change, and the same for ``dbs_lane_eco`` after ``make eco-sources``. Lock, design, bench and coverage passed at both levels.
+``signoff run signoff/dbs_lane.toml --only lock,design,bench,coverage,mutants`` ran on 291f5d5 with this change, and the same for ``dbs_lane_eco`` after ``make eco-sources``. Lock, design, bench and coverage passed at both levels.
 
 .. list-table::
    :header-rows: 1

@@ -1,18 +1,18 @@
 name,figure,value
-dbs_lane,bench_updates_per_cycle,2.773
-dbs_lane,cell_area_um2,420852
+dbs_lane,bench_updates_per_cycle,3.131
+dbs_lane,cell_area_um2,447669
 dbs_lane,core_area_um2,991234
 dbs_lane,die_area_um2,1.04031e+06
-dbs_lane,excepted_endpoints,3486
+dbs_lane,excepted_endpoints,3658
 dbs_lane,exceptions,6
-dbs_lane,hold_slack_ns,0.037816
+dbs_lane,hold_slack_ns,0.031901
 dbs_lane,max_delays_ns,58.333
 dbs_lane,period_ns,8.333
-dbs_lane,power_mw,23.0008
-dbs_lane,setup_slack_ns,0.08206
-dbs_lane,synth_cells,21837
-dbs_lane,timed_endpoints,16247
-dbs_lane,wire_length_um,1.09816e+06
+dbs_lane,power_mw,25.3163
+dbs_lane,setup_slack_ns,0.146362
+dbs_lane,synth_cells,23059
+dbs_lane,timed_endpoints,17213
+dbs_lane,wire_length_um,1.15411e+06
 dbs_lane_eco,bench_updates_per_cycle,2.895
 dbs_lane_eco,cell_area_um2,424140
 dbs_lane_eco,core_area_um2,991234
