@@ -134,8 +134,12 @@ export HOLD_SLACK_MARGIN = 0.1
 # Antenna repair then runs after global and detailed routing as the flow does
 # by default, and each stage that adds cells joins them to the supply nets.
 # Global route estimates with the technology LEF's resistances for Metal2 to
-# Metal5 and the cuts (global_route.tcl).
+# Metal5 and the cuts (global_route.tcl). Its repair_design legalizes with the
+# detailed placement stage's reach where its own default fails; ORFS clears
+# DETAIL_PLACEMENT_ARGS for that stage, so the hook gets it under a name of its
+# own.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export TOP_REPAIR_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/connect.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/connect.tcl
 

@@ -14,3 +14,141 @@ foreach via {Via1 Via2 Via3 Via4} {
 }
 
 source $::env(TOP_FLOW_DIR)/antenna.tcl
+
+# Global route's repair_design legalizes the buffers that it adds by itself,
+# at the detailed placer's default reach of 500 sites (240 um) and 100 rows.
+# It can put a buffer on a long net where no free site lies within any reach:
+# wire21707 failed so (DPL-0036), at the default reach and at the detailed
+# placement stage's 800 x 400 um alike. When that legalization fails, each
+# buffer that the repair added and that stands on no row, overlaps another
+# cell, a macro's halo or a blockage is moved to the nearest row point to the
+# driver of its input net, the cells are legalized again with the detailed
+# placement stage's reach (TOP_REPAIR_PLACEMENT_ARGS, from
+# DETAIL_PLACEMENT_ARGS), and check_placement must then find nothing.
+proc ::box_of {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc ::boxes_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc ::nearest_row_point {rows x y width} {
+  set best {}
+  foreach row $rows {
+    lassign $row low row_y high
+    set nx [expr {min(max($x, $low), $high - $width)}]
+    set distance [expr {abs($nx - $x) + abs($row_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $nx $row_y]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+proc ::repair_cells_to_drivers {before} {
+  set block [ord::get_db_block]
+  set rows {}
+  set spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax]]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set obstacles {}
+  set new {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend new $inst
+      continue
+    }
+    lappend obstacles [list [$inst getName] [box_of [$inst getBBox]]]
+    if {[[$inst getMaster] isBlock] && [$inst getHalo] ne "NULL"} {
+      lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+      set halo [$inst getHalo]
+      lappend obstacles [list "[$inst getName] halo" [list [expr {$x0 - [$halo xMin]}] \
+        [expr {$y0 - [$halo yMin]}] [expr {$x1 + [$halo xMax]}] [expr {$y1 + [$halo yMax]}]]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend obstacles [list blockage [box_of [$blockage getBBox]]]
+  }
+  set moved 0
+  foreach inst $new {
+    set box [box_of [$inst getBBox]]
+    lassign $box x0 y0 x1 y1
+    set reason ""
+    set on_row 0
+    if {[dict exists $spans $y0]} {
+      foreach span [dict get $spans $y0] {
+        lassign $span low high
+        if {$x0 >= $low && $x1 <= $high} {
+          set on_row 1
+          break
+        }
+      }
+    }
+    if {!$on_row} {
+      set reason "no row"
+    } else {
+      foreach obstacle $obstacles {
+        if {[boxes_overlap $box [lindex $obstacle 1]]} {
+          set reason "over [lindex $obstacle 0]"
+          break
+        }
+      }
+      if {$reason eq ""} {
+        foreach other $new {
+          if {$other ne $inst && [boxes_overlap $box [box_of [$other getBBox]]]} {
+            set reason "over [$other getName]"
+            break
+          }
+        }
+      }
+    }
+    if {$reason eq ""} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set driver NULL
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      foreach pin [[$input getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver $pin
+        }
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "repair_design: [$inst getName] at ($x0, $y0), $reason, has no driver to move to"
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [nearest_row_point $rows $dx $dy [expr {$x1 - $x0}]] nx ny
+    puts [format "repair_design: %s at (%.2f, %.2f), %s, moved beside its driver %s/%s at (%.2f, %.2f)" \
+      [$inst getName] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] $reason \
+      [[$driver getInst] getName] [[$driver getMTerm] getName] [ord::dbu_to_microns $nx] [ord::dbu_to_microns $ny]]
+    $inst setLocation $nx $ny
+    incr moved
+  }
+  return $moved
+}
+
+if {[info commands ::orfs_repair_design] eq ""} {
+  rename ::repair_design ::orfs_repair_design
+  proc ::repair_design {args} {
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set before [$inst getName] 1
+    }
+    if {[catch {uplevel 1 [list ::orfs_repair_design {*}$args]} message options]} {
+      if {![string match *DPL-0036* $message]} {
+        return -options $options $message
+      }
+      puts "repair_design: its legalization failed (DPL-0036)"
+      puts "repair_design: [repair_cells_to_drivers $before] cells moved"
+      detailed_placement {*}$::env(TOP_REPAIR_PLACEMENT_ARGS)
+      check_placement -verbose
+    }
+  }
+}
