@@ -486,3 +486,13 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0
      - 447,669
      - 5881f6d
+   * - eco-rate-1
+     - ``dbs_lane_eco``
+     - the accumulator change on lane-rate-3, full sign-off run: SIGNOFF OPEN, mutants open (25 of 30)
+     - +0.151 (func output ``lane_upd_valid``, sign-off); setup +0.411
+     - 0
+     - +0.148 slow, +0.034 fast (sign-off)
+     - 0
+     - 0
+     - 451,007 (271 cells added)
+     - bf9a662

@@ -13,20 +13,20 @@ dbs_lane,setup_slack_ns,0.146362
 dbs_lane,synth_cells,23059
 dbs_lane,timed_endpoints,17213
 dbs_lane,wire_length_um,1.15411e+06
-dbs_lane_eco,bench_updates_per_cycle,2.895
-dbs_lane_eco,cell_area_um2,424140
+dbs_lane_eco,bench_updates_per_cycle,3.183
+dbs_lane_eco,cell_area_um2,451007
 dbs_lane_eco,core_area_um2,991234
 dbs_lane_eco,die_area_um2,1.04031e+06
-dbs_lane_eco,excepted_endpoints,3518
+dbs_lane_eco,excepted_endpoints,3690
 dbs_lane_eco,exceptions,6
-dbs_lane_eco,hold_slack_ns,0.03854
+dbs_lane_eco,hold_slack_ns,0.033759
 dbs_lane_eco,max_delays_ns,58.333
 dbs_lane_eco,period_ns,8.333
-dbs_lane_eco,power_mw,23.0345
-dbs_lane_eco,setup_slack_ns,0.077765
-dbs_lane_eco,synth_cells,21999
-dbs_lane_eco,timed_endpoints,16345
-dbs_lane_eco,wire_length_um,1.1539e+06
+dbs_lane_eco,power_mw,25.3595
+dbs_lane_eco,setup_slack_ns,0.150638
+dbs_lane_eco,synth_cells,23090
+dbs_lane_eco,timed_endpoints,17311
+dbs_lane_eco,wire_length_um,1.20842e+06
 dbs_top,bench_updates_per_cycle,2.773
 dbs_top,cell_area_um2,578638
 dbs_top,core_area_um2,1.16331e+07

@@ -118,6 +118,11 @@ The partition's flops see their clock at 2.363 ns on average at slow (sign-off's
 
 The project's own checks on lane-rate-3 passed: ``make dbs_lane-check-floorplan``, ``make scan-shift-lane`` (every chain), ``make antenna-strict-lane`` (0 markers) and ``make merge-slack`` (+2.203 ns on sign-off's netlist and parasitics). The layout picture of lane-rate-3 is ``runs/dbs_lane-rate-layout.png``.
 
+Accumulator change on lane-rate-3
+---------------------------------
+
+``make dbs_lane_eco-views`` built the accumulator change on lane-rate-3's database with the scripted ECO of the accumulator change's record (patch, route, extraction, a repair round on the extracted parasitics and its route, fill), unchanged; its repair round left hold inside its 0.1 ns margin at some endpoints (RSZ-0064). Run eco-rate-1 added 271 cells by sign-off's count and moved none (``runs/dbs_lane_eco-rate-layout.png`` marks the 301 instances that the frozen database lacks, in red). Its sign-off run ended SIGNOFF OPEN: every check passed but mutants, 25 of 30 (the same five survivors as the frozen partition's), which stays on its pending row. Setup +0.411 ns at slow (``u_config.ceiling[6]`` into bank 0's ``read_increment[9]``), output setup +0.151 ns (``lane_upd_valid``), hold +0.148 ns at slow and +0.034 ns at fast, output hold +0.087 ns at fast; the frozen check found no change of outline, pins, pin order, ports or placement; 0 DRC, LVS clean, IR drop 0.043%, 25.36 mW; the port registers within 0.208 ns of their mean of 2.368 ns at slow. The project's own ``make eco-merge-slack`` (+2.205 ns) and ``make scan-shift-lane-eco`` (every chain, chain 3 792 flops long) passed.
+
 Cost
 ----
 
