@@ -478,7 +478,7 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 291f5d5
    * - lane-rate-3
      - ``dbs_lane``
-     - routed, full sign-off run: every check passed but mutants (open, 25 of 30) and the two stale slack rows of lane-rate-2 (removed)
+     - routed, full sign-off run: every check passed but mutants (open, 25 of 30) and the two stale slack rows of lane-rate-2; with those removed, a second full run: SIGNOFF OPEN, 28 checks passed
      - +0.146 (func output ``lane_upd_valid``, sign-off); setup +0.605
      - 0
      - +0.146 slow, +0.032 fast (sign-off)

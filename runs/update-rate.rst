@@ -101,7 +101,7 @@ The partition of this RTL was taken through its flow three times in the working 
      - setup: ``lane_upd_data[23]`` 21 ps short; hold at fast: one scan path into ``u_input.entry_data[110]``, 7 ps short (mode func and shift); mutants 25 of 30 (85% needed, see the mutants record); every other check passed, with 0 DRC and 0 router violations, IR drop 0.043%, 25.3 mW, LVS clean
    * - lane-rate-3
      - global routing's repair leaves the update ports' nets alone, and each scan input that it leaves within the hold margin gets a delay cell (the tree stage's database of lane-rate-2 reused)
-     - every timing item passes: output setup +0.146 ns at slow (``lane_upd_valid``), setup +0.605 ns, hold +0.146 ns at slow and +0.032 ns at fast, output hold +0.089 ns at fast (``lane_upd_data[29]``); 0 DRC and 0 router violations, LVS clean, IR drop 0.043%, 25.3 mW, cell area 447,669 um²; mutants 25 of 30, open on their pending row; the verdict was SIGNOFF FAIL only because the two slack rows that lane-rate-2 had left in ``signoff/pending`` no longer had a miss under them, and they were removed
+     - every timing item passes: output setup +0.146 ns at slow (``lane_upd_valid``), setup +0.605 ns, hold +0.146 ns at slow and +0.032 ns at fast, output hold +0.089 ns at fast (``lane_upd_data[29]``); 0 DRC and 0 router violations, LVS clean, IR drop 0.043%, 25.3 mW, cell area 447,669 um²; mutants 25 of 30, open on their pending row; its first sign-off run ended SIGNOFF FAIL only because the two slack rows that lane-rate-2 had left in ``signoff/pending`` no longer had a miss under them; with them removed, a second full run on the same database ended SIGNOFF OPEN (28 checks passed, mutants open)
 
 The sign-off report of lane-rate-2 shows why its margin made the port path worse::
 
