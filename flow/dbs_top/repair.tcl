@@ -378,10 +378,26 @@ dict for {net_name driver} $overloaded {
     puts "repair: [$inst getName] [$master getName] to [$stronger getName] for $net_name"
     continue
   }
+  # The buffer is made in the database: insert_buffer -net crashed here
+  # (signal 11 in dbBlock::makeNewInstName) on the update-rate top.
   lassign [$driver getAvgXY] found x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set net [$driver getNet]
+  set buffer_name [file tail $results]_drive_$buffered
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+  set loads [odb::dbNet_create $block ${buffer_name}_net]
+  foreach pin [$net getITerms] {
+    if {$pin ne $driver && [$pin isInputSignal]} {
+      $pin disconnect
+      $pin connect $loads
+    }
+  }
+  foreach port [$net getBTerms] {
+    $port connect $loads
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $loads
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   incr buffered
   puts "repair: buffer after [$inst getName]/[[$driver getMTerm] getName] for $net_name"
 }
