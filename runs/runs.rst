@@ -496,3 +496,13 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0
      - 451,007 (271 cells added)
      - bf9a662
+   * - top-rate-1
+     - ``dbs_top``
+     - on lane-rate-3's views: routed; repair round 1 done, round 2 stopped by the end of the session; sign-off's timing groups on round 1's database (not a full sign-off run)
+     - +0.113 (func, sign-off timing groups)
+     - 0
+     - +0.180 slow, +0.068 fast (sign-off timing groups)
+     - 0
+     - not run
+     - not read
+     - 3909e18

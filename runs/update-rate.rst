@@ -123,6 +123,24 @@ Accumulator change on lane-rate-3
 
 ``make dbs_lane_eco-views`` built the accumulator change on lane-rate-3's database with the scripted ECO of the accumulator change's record (patch, route, extraction, a repair round on the extracted parasitics and its route, fill), unchanged; its repair round left hold inside its 0.1 ns margin at some endpoints (RSZ-0064). Run eco-rate-1 added 271 cells by sign-off's count and moved none (``runs/dbs_lane_eco-rate-layout.png`` marks the 301 instances that the frozen database lacks, in red). Its sign-off run ended SIGNOFF OPEN: every check passed but mutants, 25 of 30 (the same five survivors as the frozen partition's), which stays on its pending row. Setup +0.411 ns at slow (``u_config.ceiling[6]`` into bank 0's ``read_increment[9]``), output setup +0.151 ns (``lane_upd_valid``), hold +0.148 ns at slow and +0.034 ns at fast, output hold +0.087 ns at fast; the frozen check found no change of outline, pins, pin order, ports or placement; 0 DRC, LVS clean, IR drop 0.043%, 25.36 mW; the port registers within 0.208 ns of their mean of 2.368 ns at slow. The project's own ``make eco-merge-slack`` (+2.205 ns) and ``make scan-shift-lane-eco`` (every chain, chain 3 792 flops long) passed.
 
+Top layout
+----------
+
+The top's flow ran on lane-rate-3's views as run top-rate-1 (working build, not signed off, not finished).
+
+- Clock tree stage: the partitions' ``clk`` pins at 1.51 to 1.58 ns at slow on the placement estimate, their flops within 0.05 ns of the top's own mean of 3.796 ns (3.634 to 3.897 ns), which is about 0.5 ns later than release 1.1's, since each partition's insertion grew by about 0.6 ns.
+- Global routing stopped three times with DPL-0036. The stage's repair_design legalizes the buffers that it adds by itself, at the placer's default reach, and wire21707 lay on a blockage in the west arm with no free site within 800 x 400 um. A wrapper of ``detailed_placement`` did not help, since the legalization runs inside repair_design. The stage's hook now moves each added buffer that stands on no row or over a cell, halo or blockage to the nearest row point to its driver, then legalizes and checks (commit 8a59761). It moved that one buffer from (2103.84, 2033.64) to (2220.55, 1326.78), beside its driver.
+- The flow's own final report read setup -0.00 ns and hold +0.02 ns.
+- The first repair round crashed with signal 11 in ``insert_buffer -net`` (``dbBlock::makeNewInstName``), right after its 15 clock buffers. The round now makes that buffer in the database (commit 3909e18). Run again, the first round found 4 partition clock delay changes, 7 slew, 15 capacitance and 4 fanout misses, 48 flops with a clock slew over 150 ps, 34 gates near an antenna limit and 1 setup endpoint, and it routed 213 nets again.
+- Sign-off's timing groups on the first round's database (``signoff run signoff/dbs_top.toml -D top=...repair1 --only parasitics,corners,slack,clocks,electrical``):
+  - every slack item passes: setup +0.113 ns at slow (a crossbar buffer's read pointer into ``u_xbar.empty``), hold +0.180 ns at slow and +0.068 ns at fast;
+  - port registers within 0.250 ns of their mean of 3.512 ns at slow; sign-off's clock skew 0.663 ns;
+  - electrical fails on 3 slew misses (the diodes at ``u_lane0`` and ``u_lane1``'s ``cfg_data[3]``, 2.659 ns against 2.507) and 1 capacitance miss (``wire21794``, 413 fF against 300).
+- The second round found exactly those (3 slew, 1 capacitance, 1 fanout, 4 partition clock delay changes) and was routing 19 nets again when the session ended. It ran with ``TOP_REPAIR_MAX_ROUNDS=2`` on the command line to save time, where the flow's default is 4.
+- The top's sign-off, the top on the changed partition, flat timing, the top's own checks and ``make signoff`` were not run on this tree.
+
+The picture of the first round's database is ``runs/dbs_top-rate-layout.png``: the partitions and staging SRAMs in blue, the standard cells in red, most of them between the partitions.
+
 Cost
 ----
 
