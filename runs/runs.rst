@@ -498,10 +498,10 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - bf9a662
    * - top-rate-1
      - ``dbs_top``
-     - on lane-rate-3's views: routed; repair round 1 done, round 2 stopped by the end of the session; sign-off's timing groups on round 1's database (not a full sign-off run)
-     - +0.113 (func, sign-off timing groups)
+     - on lane-rate-3's views: routed, two repair rounds (``TOP_REPAIR_MAX_ROUNDS=2``), repair variant with GDS; sign-off's timing groups only (parasitics, corners, slack, clocks, electrical all passed on round 2's database), no full sign-off run
+     - +0.114 (func, sign-off timing groups)
      - 0
-     - +0.180 slow, +0.068 fast (sign-off timing groups)
+     - +0.179 slow, +0.081 fast (sign-off timing groups)
      - 0
      - not run
      - not read

@@ -136,7 +136,7 @@ The top's flow ran on lane-rate-3's views as run top-rate-1 (working build, not 
   - every slack item passes: setup +0.113 ns at slow (a crossbar buffer's read pointer into ``u_xbar.empty``), hold +0.180 ns at slow and +0.068 ns at fast;
   - port registers within 0.250 ns of their mean of 3.512 ns at slow; sign-off's clock skew 0.663 ns;
   - electrical fails on 3 slew misses (the diodes at ``u_lane0`` and ``u_lane1``'s ``cfg_data[3]``, 2.659 ns against 2.507) and 1 capacitance miss (``wire21794``, 413 fF against 300).
-- The second round found exactly those (3 slew, 1 capacitance, 1 fanout, 4 partition clock delay changes) and was routing 19 nets again when the session ended. It ran with ``TOP_REPAIR_MAX_ROUNDS=2`` on the command line to save time, where the flow's default is 4.
+- The second round found exactly those (3 slew, 1 capacitance, 1 fanout, 4 partition clock delay changes) and routed 19 nets again. It ran with ``TOP_REPAIR_MAX_ROUNDS=2`` on the command line to save time, where the flow's default is 4, so ``make dbs_top-repair`` built the repair variant from it and ended with "the last repair round still found misses": no third round checked it. Sign-off's same timing groups on the second round's database pass every item: electrical 19 of 19, setup +0.114 ns at slow, hold +0.179 ns at slow and +0.081 ns at fast, port registers within 0.251 ns of their mean of 3.488 ns, clock skew 0.663 ns.
 - The top's sign-off, the top on the changed partition, flat timing, the top's own checks and ``make signoff`` were not run on this tree.
 
 The picture of the first round's database is ``runs/dbs_top-rate-layout.png``: the partitions and staging SRAMs in blue, the standard cells in red, most of them between the partitions.

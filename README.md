@@ -10,7 +10,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 **Release 1.1 (commit 56bed5e) is the signed-off release; the previous release is 1.0 (commit 8fcfa3d).** Its `make signoff`, one call in a clean clone on an empty build folder with nothing pulled, ran 32 steps in 6 h 48 min with none failing, gave SIGNOFF PASS and passed the release bars at all four levels (`dbs_lane` 29 checks, `dbs_top` 30, `dbs_lane_eco` 30, `dbs_top_eco` 31), with every own check passing; its record is `runs/release-1.1.rst`.
 
-**The RTL has changed since release 1.1, so the present tree is not signed off.** The update rate with every bin passing was measured on the workload alone, and four-radar scenes fell below 2.5 updates per cycle. Each lane now holds 8 credits per destination against crossbar buffers of 8 entries, and the bank queues hold 10 updates (`runs/update-rate.rst`). The scenes of the testbench now reach 2.5, but 4 of the 64 cars of `make rate-scenes` stay below it, down to 2.388, so **the update-rate target is not met** and stands in `signoff/pending` as `update-rate-scenes` after three attempts. The partition of this RTL has been laid out within its fixed outline (54.6% utilization at floorplan, run lane-rate-3), and its sign-off run passes every check but one: its mutant draw changed with the RTL and catches 25 of 30 (85% needed), which stands in `signoff/pending`, so the partition is SIGNOFF OPEN (28 checks passed) and not signed off. The accumulator change rebuilt on it (run eco-rate-1) is SIGNOFF OPEN on the same mutant bar, with every other check passed. The top has been routed on the new partition's views and taken through one repair round (run top-rate-1 in `runs/update-rate.rst`). Sign-off's timing groups pass every slack item on that round's database (setup +0.113 ns, hold +0.068 ns at fast) but fail electrical on 3 slew pins and 1 capacitance pin, which the second round was repairing when work stopped. The top's sign-off, the top on the changed partition, flat timing, the hand-off views and a `make signoff` of this tree have not been run. Open from release 1.1, each in `signoff/pending` with its figure and cause: the top's own clock spread (0.460 ns against 0.4 after three attempts) and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case.
+**The RTL has changed since release 1.1, so the present tree is not signed off.** The update rate with every bin passing was measured on the workload alone, and four-radar scenes fell below 2.5 updates per cycle. Each lane now holds 8 credits per destination against crossbar buffers of 8 entries, and the bank queues hold 10 updates (`runs/update-rate.rst`). The scenes of the testbench now reach 2.5, but 4 of the 64 cars of `make rate-scenes` stay below it, down to 2.388, so **the update-rate target is not met** and stands in `signoff/pending` as `update-rate-scenes` after three attempts. The partition of this RTL has been laid out within its fixed outline (54.6% utilization at floorplan, run lane-rate-3), and its sign-off run passes every check but one: its mutant draw changed with the RTL and catches 25 of 30 (85% needed), which stands in `signoff/pending`, so the partition is SIGNOFF OPEN (28 checks passed) and not signed off. The accumulator change rebuilt on it (run eco-rate-1) is SIGNOFF OPEN on the same mutant bar, with every other check passed. The top has been routed on the new partition's views and taken through two repair rounds (run top-rate-1 in `runs/update-rate.rst`), and the sign-off command's timing groups alone (parasitics, corners, slack, clocks, electrical) pass on it: setup +0.114 ns at slow, hold +0.081 ns at fast. The top's sign-off, the top on the changed partition, flat timing, the hand-off views and a `make signoff` of this tree have not been run. Open from release 1.1, each in `signoff/pending` with its figure and cause: the top's own clock spread (0.460 ns against 0.4 after three attempts) and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case.
 
 | Release 1.1 target (slow unless named) | Goal | Release 1.0 | Release 1.1 |
 |---|---|---|---|
