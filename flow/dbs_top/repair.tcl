@@ -258,8 +258,48 @@ if {$lane_misses} {
   }
 }
 
+# Fanout misses
+# The static timer counts an antenna diode's input as a load, and sign-off's
+# fanout item doesn't: the clk port drives 6 cells and the 12 diodes that a
+# round puts beside them, which sign-off reports as a fanout of 6. Each pin that
+# the timer reports over its limit is counted again here without its net's
+# diodes, so that a round judges fanout as sign-off does. A line of the report
+# that names no pin or limit stops the round.
+sta::redirect_string_begin
+report_check_types -max_fanout -violators
+set fanout_report [sta::redirect_string_end]
+set fanout_misses 0
+foreach line [split $fanout_report "\n"] {
+  if {![string match "*(VIOLATED)*" $line]} {
+    continue
+  }
+  lassign $line name limit
+  lassign [find_pin $block $name] kind object
+  if {$object eq "NULL" || ![string is double -strict $limit]} {
+    error "repair: no pin or limit in the fanout report line: $line"
+  }
+  set net [$object getNet]
+  set loads [llength [lsearch -all -exact [lmap term [$net getBTerms] {$term getIoType}] OUTPUT]]
+  set diodes 0
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getIoType] eq "OUTPUT"} {
+      continue
+    }
+    if {[[[$pin getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      incr diodes
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > $limit} {
+    incr fanout_misses
+  } else {
+    puts "repair: $name drives $loads loads and $diodes antenna diodes, within its fanout limit of $limit without the diodes"
+  }
+}
+
 set found [list "partition clock delay changes" $clock_changes slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-  fanout [sta::max_fanout_violation_count] "clock fanout" $crowded "clock slew" $slow_edges \
+  fanout $fanout_misses "clock fanout" $crowded "clock slew" $slow_edges \
   "gates near the antenna limit" [dict size $near_limit] "hold endpoints" [sta::endpoint_violation_count min] "setup endpoints" [sta::endpoint_violation_count max]]
 puts "repair: found [join [lmap {label count} $found {format "%d %s" $count $label}] {, }]"
 if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
