@@ -204,3 +204,5 @@ One new stimulus was kept. Frame 4 of ``hazards`` sends the bank pipeline model'
      - 11, 17, 19, 21, 29, 96, 98, 108
 
 The bar of 85% is still missed, and no bench run can meet it on this draw, since every survivor is equivalent in the design or changes only timing inside a documented limit.
+
+The full sign-off runs of the present tree's tops (top-rate-1 and top-eco-rate-1, see the update-rate record) drew the top's mutants on the present RTL and on its patched copy: 28 of 30 caught (93.3%) and 19 of 20 in control (95%) at both. The three survivors are 19 (``dbs_frame_ctrl`` line 73, ``lane_idle[3]`` stuck at 0), 21 (``dbs_reset_sync`` line 13, ``u_fifo2.u_read.u_link_reset_hold.stage2`` never reset) and, in control, 94 (``dbs_bank_clear`` line 75, ``scroll_accept`` inverted in bank 1 of lane 3), at lines where the first run's survivors already were. They were not applied by hand again on this draw.

@@ -498,11 +498,21 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - bf9a662
    * - top-rate-1
      - ``dbs_top``
-     - on lane-rate-3's views: routed, two repair rounds (``TOP_REPAIR_MAX_ROUNDS=2``), repair variant with GDS; sign-off's timing groups only (parasitics, corners, slack, clocks, electrical all passed on round 2's database), no full sign-off run
-     - +0.114 (func, sign-off timing groups)
+     - on lane-rate-3's views: routed, three repair rounds (the third found nothing), repair variant from round 2 with GDS; full sign-off run: SIGNOFF OPEN, 29 checks passed, open only ``levels`` (the partition's OPEN verdict); flat timing passed (setup +0.005, hold +0.005 fast)
+     - +0.114 (func, sign-off)
      - 0
-     - +0.179 slow, +0.081 fast (sign-off timing groups)
+     - +0.179 slow, +0.081 fast (sign-off)
      - 0
-     - not run
-     - not read
-     - 3909e18
+     - 0
+     - 806,254
+     - 7b94d74
+   * - top-eco-rate-1
+     - ``dbs_top_eco``
+     - top-rate-1's repair variant on eco-rate-1's views; full sign-off run: SIGNOFF OPEN, 30 checks passed, open only ``levels``; frozen check clean; flat timing passed (setup +0.005, hold +0.005 fast)
+     - +0.114 (func, sign-off)
+     - 0
+     - +0.179 slow, +0.081 fast (sign-off)
+     - 0
+     - 0
+     - 806,254
+     - 7b94d74

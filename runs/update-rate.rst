@@ -121,12 +121,12 @@ The project's own checks on lane-rate-3 passed: ``make dbs_lane-check-floorplan`
 Accumulator change on lane-rate-3
 ---------------------------------
 
-``make dbs_lane_eco-views`` built the accumulator change on lane-rate-3's database with the scripted ECO of the accumulator change's record (patch, route, extraction, a repair round on the extracted parasitics and its route, fill), unchanged; its repair round left hold inside its 0.1 ns margin at some endpoints (RSZ-0064). Run eco-rate-1 added 271 cells by sign-off's count and moved none (``runs/dbs_lane_eco-rate-layout.png`` marks the 301 instances that the frozen database lacks, in red). Its sign-off run ended SIGNOFF OPEN: every check passed but mutants, 25 of 30 (the same five survivors as the frozen partition's), which stays on its pending row. Setup +0.411 ns at slow (``u_config.ceiling[6]`` into bank 0's ``read_increment[9]``), output setup +0.151 ns (``lane_upd_valid``), hold +0.148 ns at slow and +0.034 ns at fast, output hold +0.087 ns at fast; the frozen check found no change of outline, pins, pin order, ports or placement; 0 DRC, LVS clean, IR drop 0.043%, 25.36 mW; the port registers within 0.208 ns of their mean of 2.368 ns at slow. The project's own ``make eco-merge-slack`` (+2.205 ns) and ``make scan-shift-lane-eco`` (every chain, chain 3 792 flops long) passed.
+``make dbs_lane_eco-views`` built the accumulator change on lane-rate-3's database with the scripted ECO of the accumulator change's record (patch, route, extraction, a repair round on the extracted parasitics and its route, fill), unchanged; its repair round left hold inside its 0.1 ns margin at some endpoints (RSZ-0064). Run eco-rate-1 added 271 cells by sign-off's count and moved none (``runs/dbs_lane_eco-rate-layout.png`` marks the 301 instances that the frozen database lacks, in red). Its sign-off run ended SIGNOFF OPEN: every check passed but mutants, 25 of 30 (the same five survivors as the frozen partition's), which stays on its pending row. Setup +0.411 ns at slow (``u_config.ceiling[6]`` into bank 0's ``read_increment[9]``), output setup +0.151 ns (``lane_upd_valid``), hold +0.148 ns at slow and +0.034 ns at fast, output hold +0.087 ns at fast; the frozen check found no change of outline, pins, pin order, ports or placement; 0 DRC, LVS clean, IR drop 0.043%, 25.36 mW; the port registers within 0.208 ns of their mean of 2.368 ns at slow. The project's own ``make eco-merge-slack`` (+2.205 ns) and ``make scan-shift-lane-eco`` (every chain; the 16 ceiling flops went on chain 1, ahead of ``scan_out[1]``, since the stitch takes the chain whose last flop is nearest, so chain 1 is 810 flops long) passed.
 
 Top layout
 ----------
 
-The top's flow ran on lane-rate-3's views as run top-rate-1 (working build, not signed off, not finished).
+The top's flow ran on lane-rate-3's views as run top-rate-1, in the working build.
 
 - Clock tree stage: the partitions' ``clk`` pins at 1.51 to 1.58 ns at slow on the placement estimate, their flops within 0.05 ns of the top's own mean of 3.796 ns (3.634 to 3.897 ns), which is about 0.5 ns later than release 1.1's, since each partition's insertion grew by about 0.6 ns.
 - Global routing stopped three times with DPL-0036. The stage's repair_design legalizes the buffers that it adds by itself, at the placer's default reach, and wire21707 lay on a blockage in the west arm with no free site within 800 x 400 um. A wrapper of ``detailed_placement`` did not help, since the legalization runs inside repair_design. The stage's hook now moves each added buffer that stands on no row or over a cell, halo or blockage to the nearest row point to its driver, then legalizes and checks (commit 8a59761). It moved that one buffer from (2103.84, 2033.64) to (2220.55, 1326.78), beside its driver.
@@ -136,12 +136,47 @@ The top's flow ran on lane-rate-3's views as run top-rate-1 (working build, not 
   - every slack item passes: setup +0.113 ns at slow (a crossbar buffer's read pointer into ``u_xbar.empty``), hold +0.180 ns at slow and +0.068 ns at fast;
   - port registers within 0.250 ns of their mean of 3.512 ns at slow; sign-off's clock skew 0.663 ns;
   - electrical fails on 3 slew misses (the diodes at ``u_lane0`` and ``u_lane1``'s ``cfg_data[3]``, 2.659 ns against 2.507) and 1 capacitance miss (``wire21794``, 413 fF against 300).
-- The second round found exactly those (3 slew, 1 capacitance, 1 fanout, 4 partition clock delay changes) and routed 19 nets again. It ran with ``TOP_REPAIR_MAX_ROUNDS=2`` on the command line to save time, where the flow's default is 4, so ``make dbs_top-repair`` built the repair variant from it and ended with "the last repair round still found misses": no third round checked it. Sign-off's same timing groups on the second round's database pass every item: electrical 19 of 19, setup +0.114 ns at slow, hold +0.179 ns at slow and +0.081 ns at fast, port registers within 0.251 ns of their mean of 3.488 ns, clock skew 0.663 ns.
-- The top's sign-off, the top on the changed partition, flat timing, the top's own checks and ``make signoff`` were not run on this tree.
+- The second round found 3 slew, 1 capacitance and 1 fanout misses and 4 partition clock delay changes, and routed 19 nets again. It ran with ``TOP_REPAIR_MAX_ROUNDS=2`` on the command line, where the flow's default is 4, so no third round checked it at first.
+- A third round, run from the second round's database with the parasitics that sign-off's timing groups had extracted from it, found only one fanout miss: the ``clk`` port, which the static timer counts as driving 18 loads against a limit of 8. Six of them are cells and 12 are the antenna diodes that the first round put beside them, and sign-off's fanout item counts 6 (``worst clk 6 (at most 8)``). No round could have come out clean, so ``make dbs_top-repair`` could never have converged. The round now counts each reported pin again without its net's diodes (commit 7b94d74). Run again, the third round found nothing to repair and wrote its clean marker, so the flow's loop ends after three rounds with the repair variant taken from the second round's database, which is the one signed off below. On the base database the same count reads the four fanout pins of the first round as within their limit (``place17400/X``: 5 loads and 25 diodes), and that round still repairs its slew, capacitance and clock misses, so its database does not change.
+- Full sign-off run on the repair variant (``signoff run signoff/dbs_top.toml --record``): **SIGNOFF OPEN**, 29 checks passed, open only ``levels``, since the partition's own report is OPEN on its mutant bar. Every other check passed: setup +0.114 ns at slow (``u_xbar.g_lane[0].g_buffer[1].u_buffer.read_pointer[2]`` into ``u_xbar.empty``), hold +0.179 ns at slow and +0.081 ns at fast, electrical 19 of 19 (``clk`` fanout 6, worst capacitance 287.9 fF against 300), port registers within 0.251 ns of their mean of 3.488 ns at slow, clock skew 0.663 ns, 0 routing and 0 DRC violations, LVS clean over 278,985 instances, IR drop 0.290% (VSS) and 0.128% (VDD), 143.3 mW at the workload, standard-cell area 806,254 um², 21,205 cells by sign-off's count (at most 39,000), and the top's own mutants, coverage and gate-level runs.
+- The project's own checks on top-rate-1 passed: ``make scan-shift-top`` (24 chains, each pattern out after exactly its chain's length: the partition chains 792 to 794 flops, the top's core chains 16 to 19 1,621 to 1,624, the link chains 146), ``make antenna-strict-top`` (0 markers), ``make flat-timing`` and ``make flat-timing-sample``. The floorplan check (``scripts/check_top_floorplan.tcl``, the command of ``make dbs_top-check-floorplan``) ran on the base run's placed database by its command line: all targets met, 60.4% utilization of the L. ``make dbs_top-check-floorplan`` itself was stopped, since in a new checkout the flow's date rules start again from synthesis (their output was byte for byte the same up to the placement step at which it was stopped, and the base run's folder was put back from a copy).
+- Flat timing on both levels' sign-off netlists and parasitics (``make flat-timing``): setup +0.005 ns at slow, on the same top path as sign-off's worst (``read_pointer[2]`` into ``u_xbar.empty``), where the top's sign-off reads +0.114 ns; hold +0.116 ns at slow and +0.005 ns at fast, inside ``u_lane0`` (``u_pipe.s5_valid`` into ``frm_lane_idle``). The means of the top's and the partitions' ``clk`` flops agree within 0.040 ns at slow and 0.056 ns at fast; the flops and clock gates of both levels span 3.309 to 4.138 ns at slow. A report of that path from the flat session (a scratch copy of ``scripts/flat_timing.tcl`` with one ``report_checks`` added, not a committed check) reads the launch clock 0.049 ns later and the data path 0.067 ns slower than the top's sign-off report, with every net on it about 5% heavier on the late path and about 6% lighter on the early one: the ``clk`` port's net is 0.2207 pF launching and 0.1979 pF capturing, against 0.2105 pF at both in sign-off's report. Why the two sessions load the same SPEF differently has not been traced.
+- The top's own ``clk`` flops and clock gates on sign-off's parasitics (``scripts/clock_arrivals.tcl``) span 3.391 to 4.086 ns at slow (0.695 ns; 3.527 to 3.931 ns from the 1st to the 99th percentile), mean 3.663 ns. The latest are the staging SRAMs' read-data capture flops of ``u_fifo0`` and ``u_fifo1`` and their read-side pointers (``clkbuf_leaf_10``, ``_11``, ``_68`` and ``_72`` of ``clk_regs``, up to 4.086 ns).
 
-The picture of the first round's database is ``runs/dbs_top-rate-layout.png``: the partitions and staging SRAMs in blue, the standard cells in red, most of them between the partitions.
+Sign-off's summary lines on top-rate-1, and flat timing's at slow::
+
+   PASS  slack        39 of 39 items passed, 425 s
+   PASS  electrical   19 of 19 items passed, 422 s
+   PASS  lvs          11 of 11 items passed, 1358 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail dbs_lane: build/signoff/dbs_lane/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF OPEN dbs_top (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
+
+   setup  WNS     0.005 ns  TNS       0.000 ns
+          worst: u_xbar.g_lane[0].g_buffer[1].u_buffer.read_pointer[2]$_DFF_PN0_/Q -> u_xbar.empty$_DFF_PN1_/D
+   hold   WNS     0.116 ns  TNS       0.000 ns
+   clk across levels: flops and clock gates from 3.309 to 4.138 ns (spread 0.830 ns), group means within 0.040 ns
+   FLAT TIMING PASS
+
+The picture of the repair variant's GDS is ``runs/dbs_top-rate-layout.png`` (``flow/dbs_top/picture.py``): the two partitions of the west arm, the two of the south arm, the four staging SRAMs on the west edge of the elbow, and the top's cells in the elbow between them.
+
+Top on the changed partition
+----------------------------
+
+``make dbs_top_eco`` took top-rate-1's repair variant as it stands, with eco-rate-1's views (its LEF the frozen one byte for byte), and ran the final stage's report and GDS merge again, as run top-eco-rate-1. Its sign-off run (``signoff run signoff/dbs_top_eco.toml --record``) ended **SIGNOFF OPEN**: 30 checks passed, open only ``levels``, since the changed partition's report is OPEN on its mutant bar. The frozen check found no change of the top's ports, logic, placement, pins, pin order or outline. Setup +0.114 ns at slow and hold +0.081 ns at fast, on the same top paths as top-rate-1; LVS clean over 278,985 instances; IR drop 0.290%; 143.4 mW at the workload; 3.183 updates per core cycle as sign-off's bench figure on the patched sources.
+
+Its sign-off summary line::
+
+   SIGNOFF OPEN dbs_top_eco (not signed off): 30 passed; open: levels; not applicable: rebuilt, faults, record
+
+The project's own checks on it passed: ``make scan-shift-top-eco`` (24 chains, 19,837 scan flops; each partition's chain 1 is 810 flops long with the ceiling flops), ``make antenna-strict-top-eco`` (0 markers) and ``make flat-timing-eco``: setup +0.005 ns and hold +0.117 ns at slow, hold +0.005 ns at fast, the same worst paths as the frozen pair's flat timing, +0.095 ns at worst across a partition edge at fast, level means within 0.040 ns at slow and 0.063 ns at fast. ``make handoff`` wrote and checked the views of both changed levels, and their SPEF matches sign-off's net by net (``make handoff-spef``: 0.999991 to 1.000009 over 27,525 partition nets and 36,136 top nets). The picture of its GDS is ``runs/dbs_top_eco-rate-layout.png``.
+
+Hand-off of the frozen pair
+---------------------------
+
+``make handoff`` with the frozen pair's folders (``HANDOFF_LANE=dbs_lane``, ``HANDOFF_TOP=dbs_top`` and their ``_FROM`` folders, into a folder of its own) wrote and checked the views of lane-rate-3 and top-rate-1, and ``make handoff-budgets``, ``make handoff-spef``, ``make handoff-chains`` and ``make handoff-pin-order`` ran on the same pair; ``make handoff-check-sample`` failed its broken copy as it must. The Integration notes take their figures from these. The partition's hand-off LEF and Liberty files are byte for byte the ones that the top's flow read, every port group holds its share at every placement (the tightest ``lane_upd_data`` at ``u_lane0``, 5.860 ns against 7.0), and the Pin order document changed only in the names of the runs.
 
 Cost
 ----
 
-The top's 16 crossbar buffers grow from 4 to 8 entries, about 1,900 flops, which takes the top from 15,404 to about 21,100 logic cells (limit 26,000). The partition grows by about 1,100 logic cells, most of them in the two bank queues. The top's new flops go on its core-domain chains 16 to 19, which grow by about 490 flops each, so the longest chain, and with it the shift length, rises from 1,136 to about 1,620 flops. That is an estimate from the flop count until the top is laid out again.
+The top's 16 crossbar buffers grow from 4 to 8 entries, about 1,900 flops. Sign-off's synthesis count takes the top from 15,399 to 21,205 logic cells (22,840 with buffers; limit 26,000) and the partition from 20,462 to 21,578 (23,059 with buffers; limit 34,000), most of the partition's growth in the two bank queues (sign-off runs of top-rate-1 and lane-rate-3, against release 1.1's). The top's new flops go on its core-domain chains 16 to 19, which are now 1,621 to 1,624 flops long, so the longest chain, and with it the shift length, rises from 1,136 to 1,624 flops (``make scan-shift-top``, top-rate-1). The top's standard-cell area grows from 578,638 to 806,254 um², and its power at the workload from 130.1 to 143.3 mW.
