@@ -4,58 +4,55 @@ Djembe-DBS is the Doppler beam sharpening grid processor of a zonal radar SoC. I
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, packets and registers in [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), what the chip integrator receives in [doc/integration.rst](doc/integration.rst), and the repository, its make targets, the outline and the project's stand-in checks in [doc/project.rst](doc/project.rst).
 
-<img src="runs/dbs_top-layout.png" alt="Top level routed (release 1.1 run): the L around the notch, partitions P0 and P1 in the west arm, P2 and P3 in the south arm, staging SRAMs on the west edge of the elbow" width="420">
+<img src="runs/dbs_top-rate-layout.png" alt="Top level routed (run top-rate-1, the present tree): the L around the notch, partitions P0 and P1 in the west arm, P2 and P3 in the south arm, staging SRAMs on the west edge of the elbow" width="420">
 
 ## Status
 
-**Release 1.1 (commit 56bed5e) is the signed-off release; the previous release is 1.0 (commit 8fcfa3d).** Its `make signoff`, one call in a clean clone on an empty build folder with nothing pulled, ran 32 steps in 6 h 48 min with none failing, gave SIGNOFF PASS and passed the release bars at all four levels (`dbs_lane` 29 checks, `dbs_top` 30, `dbs_lane_eco` 30, `dbs_top_eco` 31), with every own check passing; its record is `runs/release-1.1.rst`.
+**Release 1.1 (commit 56bed5e) is the signed-off release; the previous release is 1.0 (commit 8fcfa3d).** Its `make signoff`, one call in a clean clone on an empty build folder with nothing pulled, ran 32 steps in 6 h 48 min with none failing, gave SIGNOFF PASS and passed the release bars at all four levels; its record is `runs/release-1.1.rst`.
 
-**The RTL has changed since release 1.1, so the present tree is not signed off.** The update rate with every bin passing was measured on the workload alone, and four-radar scenes fell below 2.5 updates per cycle. Each lane now holds 8 credits per destination against crossbar buffers of 8 entries, and the bank queues hold 10 updates (`runs/update-rate.rst`). The scenes of the testbench now reach 2.5, but 4 of the 64 cars of `make rate-scenes` stay below it, down to 2.388, so **the update-rate target is not met** and stands in `signoff/pending` as `update-rate-scenes` after three attempts. The partition of this RTL has been laid out within its fixed outline (54.6% utilization at floorplan, run lane-rate-3), and its sign-off run passes every check but one: its mutant draw changed with the RTL and catches 25 of 30 (85% needed), which stands in `signoff/pending`, so the partition is SIGNOFF OPEN (28 checks passed) and not signed off. The accumulator change rebuilt on it (run eco-rate-1) is SIGNOFF OPEN on the same mutant bar, with every other check passed. The top has been routed on the new partition's views and taken through two repair rounds (run top-rate-1 in `runs/update-rate.rst`), and the sign-off command's timing groups alone (parasitics, corners, slack, clocks, electrical) pass on it: setup +0.114 ns at slow, hold +0.081 ns at fast. The top's sign-off, the top on the changed partition, flat timing, the hand-off views and a `make signoff` of this tree have not been run. Open from release 1.1, each in `signoff/pending` with its figure and cause: the top's own clock spread (0.460 ns against 0.4 after three attempts) and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case.
+**The RTL has changed since release 1.1, and the present tree is not signed off.** The update rate with every bin passing was measured on the workload alone, and four-radar scenes fell below 2.5 updates per cycle. Each lane now holds 8 credits per destination against crossbar buffers of 8 entries, and the bank queues hold 10 updates (`runs/update-rate.rst`). The scenes of the testbench now reach 2.5, but 4 of the 64 cars of `make rate-scenes` stay below it, down to 2.388, so **the update-rate target is not met** and stands in `signoff/pending` as `update-rate-scenes` after three attempts.
 
-| Release 1.1 target (slow unless named) | Goal | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Partitions' and top's `clk` flop means, flat timing | within 0.1 ns, slow and fast | 0.396 ns slow, 0.128 ns fast | 0.030 ns slow, 0.044 ns fast (met) |
-| Top's own `clk` flops and gates, sign-off parasitics (`scripts/clock_arrivals.tcl`) | spread at most 0.4 ns | 0.674 ns (4.018 to 4.692) | 0.460 ns (3.082 to 3.542), missed; 0.402 ns on the routed base before the repair rounds |
-| Sign-off clock skew at the top; both levels' flops and gates in flat timing | | 0.641 ns; 0.902 ns (3.832 to 4.734) | 0.438 ns; 0.486 ns (3.095 to 3.581) |
-| Hold buffers and delay cells at the top (`scripts/hold_cells.tcl`) | at most half of 1,345 | 1,345 (21,662 um2) | 248 (3,816 um2), met |
-| Top's standard-cell area; block power at the workload | at most 601,091 um2; at most 132.4 mW | 601,091 um2; 132.4 mW | 578,638 um2; 130.1 mW (met) |
-| Flat hold at fast; worst partition-edge hold at fast | reported | +0.011 ns; +0.014 ns | +0.010 ns; +0.113 ns |
-| Release 1.0 results kept | SIGNOFF PASS at all levels, own checks, setup met at both tops, partitions unchanged | yes | yes: setup +0.779 ns and +0.775 ns at the two tops |
+All four levels of this tree have been laid out and taken through the full sign-off run, step by step in the working build (runs lane-rate-3, top-rate-1, eco-rate-1 and top-eco-rate-1 in `runs/update-rate.rst`). Every sign-off check passes at every level but one: the partition's mutant draw changed with the RTL and catches 25 of 30 (85% needed), on the frozen and on the changed partition alike. So `dbs_lane` (28 checks passed) and `dbs_lane_eco` are **SIGNOFF OPEN**, and `dbs_top` (29 passed) and `dbs_top_eco` (30 passed) are **SIGNOFF OPEN** on their `levels` check alone, which needs a signed-off partition. The project's own checks passed at every level: floorplan, scan shift, the stricter antenna deck, merge slack, and flat timing at both corners, whose thinnest figures are setup +0.005 ns at slow (a top path that the top's sign-off reads at +0.114 ns) and hold +0.005 ns at fast. The hand-off views of both pairs were written and checked, and the Integration notes describe this tree. A `make signoff` of this tree, one call from an empty build folder, has not been run, and no release bar has been run on it. Also open, each in `signoff/pending` with its figure and cause: the top's own clock spread (0.695 ns on top-rate-1 against 0.4; best 0.460 ns in release 1.1) and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case.
+
+The accumulator change's scripted ECO runs unchanged on this tree's layout, and no ECO or metal change script is left in the tree that the layout no longer needs.
 
 ## Targets and results
 
-Every figure names its run; "release run" is the `make signoff` of release 1.1 (commit 56bed5e), the signed-off release, and "rate-1" is the update-rate record's run on the present RTL. Rows of the release run describe release 1.1's design, not the present tree. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
+Every figure names its run: lane-rate-3, top-rate-1, eco-rate-1 and top-eco-rate-1 are the present tree's layout runs in the working build, with the full sign-off run and the project's own checks of each (`runs/update-rate.rst`); "rate-1" is that record's bench run on the present RTL; "release run" is the `make signoff` of release 1.1 (commit 56bed5e), whose rows describe release 1.1's design, not the present tree. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release run |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release run |
-| Changed partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.078 ns at slow (the frozen update port's budget), clamp path +0.637 ns | release run (lane-eco-3's flow) |
-| Changed partition outline and pins | unchanged | unchanged: outline, pins, pin order, ports and placement of every frozen cell (frozen check passed); 267 cells added, 0 removed, resized or moved, 681 nets routed again | release run |
-| Merge-stage setup slack, changed partition, slow | at least 0 | +2.271 ns (bank 1), +2.951 ns (bank 0) | `make eco-merge-slack`, release run |
-| Updates per core cycle with a ceiling of 7000 | at least 2.5 | 2.895 | bench ceiling run, release run |
-| Top on the changed partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks; setup +0.775 ns, hold +0.080 ns fast; no cell of the top changed (frozen check passed) | release run |
-| Flat timing with the changed partition | 8.333 ns at slow, hold 0 at both corners | setup +0.514 ns (the clamp path inside `u_lane1`) and hold +0.131 ns at slow, hold +0.011 ns at fast (passed); level means within 0.026 ns at slow and 0.047 ns at fast | `make flat-timing-eco`, release run |
-| Core clock, setup at slow, partition (routed, extracted) | 8.333 ns | +0.082 ns WNS func (the update port's 7.0 ns budget) | release run |
-| Hold, partition, slow and fast | 0 | +0.212 ns, +0.038 ns | release run |
-| Core clock, setup at slow, top (routed, extracted) | 8.333 ns | +0.779 ns WNS func | release run |
-| Hold, top, slow and fast | 0 | +0.166 ns, +0.080 ns | release run |
-| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over | release run |
-| Flat timing across both levels, slow | 8.333 ns, hold 0 | setup +0.640 ns, hold +0.131 ns (passed) | `make flat-timing`, release run |
-| Flat timing across both levels, fast | hold 0 | hold +0.010 ns (passed), inside `u_lane0` on a scan path; partition edges +0.113 ns at worst | `make flat-timing`, release run |
-| Clock `clk` across levels, slow and fast | level means within about 0.1 ns | top flops' mean 3.322 ns, partitions' 3.291 to 3.313 ns, within 0.030 ns at slow; 0.044 ns at fast (met; 0.396 and 0.128 ns in release 1.0) | `make flat-timing`, release run |
-| Merge-stage setup slack, partition, slow | at least 1.5 ns | +2.279 ns (bank 1), +2.956 ns (bank 0) | `make merge-slack`, release run |
-| SRAM clock lead over its flops, slow | 0.6 to 0.8 ns | staging SRAM ports 0.638 to 0.739 ns | tree stage report, release run |
-| Port register skew, clock skew at the top, slow | sign-off limits | 0.194 ns, 0.438 ns (passed) | release run |
-| Static IR drop | 1.5% per rail at each level | partition 0.058% at 23.0 mW; top 0.200% at 130.1 mW | release run |
-| Antenna, stricter deck (own check) | ratio 200 | 0 markers on the partition, the top and the top on the changed partition | `make antenna-strict-lane`, `make antenna-strict-top`, `make antenna-strict-top-eco`, release run |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; the mutant bar open (25 of 30) | lane-rate-3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; open only `levels` (the partition's verdict) | top-rate-1 |
+| Changed partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, the mutant bar open (25 of 30), every other check passed; setup +0.411 ns at slow, output setup +0.151 ns (the frozen update port's budget) | eco-rate-1 |
+| Changed partition outline and pins | unchanged | unchanged: outline, pins, pin order, ports and placement of every frozen cell (frozen check passed); 271 cells added | eco-rate-1 |
+| Merge-stage setup slack, changed partition, slow | at least 0 | +2.205 ns | `make eco-merge-slack`, eco-rate-1 |
+| Updates per core cycle with a ceiling of 7000 | at least 2.5 | 3.183 (sign-off's bench figure on the patched sources) | top-eco-rate-1 |
+| Top on the changed partition | SIGNOFF PASS | SIGNOFF OPEN, 30 checks passed; open only `levels`; setup +0.114 ns, hold +0.081 ns fast; no cell of the top changed (frozen check passed) | top-eco-rate-1 |
+| Flat timing with the changed partition | 8.333 ns at slow, hold 0 at both corners | setup +0.005 ns and hold +0.117 ns at slow, hold +0.005 ns at fast (passed); level means within 0.040 ns at slow and 0.063 ns at fast | `make flat-timing-eco`, top-eco-rate-1 |
+| Core clock, setup at slow, partition (routed, extracted) | 8.333 ns | +0.146 ns WNS func (`lane_upd_valid`, the update port's 7.0 ns budget); +0.605 ns inside | lane-rate-3 |
+| Hold, partition, slow and fast | 0 | +0.146 ns, +0.032 ns | lane-rate-3 |
+| Core clock, setup at slow, top (routed, extracted) | 8.333 ns | +0.114 ns WNS func | top-rate-1 |
+| Hold, top, slow and fast | 0 | +0.179 ns, +0.081 ns | top-rate-1 |
+| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over | top-rate-1 |
+| Flat timing across both levels, slow | 8.333 ns, hold 0 | setup +0.005 ns (a top path, +0.114 ns in the top's sign-off; not traced), hold +0.116 ns (passed) | `make flat-timing`, top-rate-1 |
+| Flat timing across both levels, fast | hold 0 | hold +0.005 ns (passed), inside `u_lane0`; partition edges +0.091 ns at worst | `make flat-timing`, top-rate-1 |
+| Clock `clk` across levels, slow and fast | level means within about 0.1 ns | top flops' mean 3.717 ns, partitions' 3.681 to 3.722 ns, within 0.040 ns at slow; 0.056 ns at fast | `make flat-timing`, top-rate-1 |
+| Top's own `clk` flops and gates, sign-off parasitics (`scripts/clock_arrivals.tcl`) | spread at most 0.4 ns | 0.695 ns (3.391 to 4.086), **missed** (release 1.1: 0.460 ns) | top-rate-1 |
+| Merge-stage setup slack, partition, slow | at least 1.5 ns | +2.203 ns | `make merge-slack`, lane-rate-3 |
+| SRAM clock lead over its flops, slow | 0.6 to 0.8 ns | staging SRAM ports 0.629 to 0.750 ns; bank SRAMs 0.714 and 0.729 ns | tree stage reports, top-rate-1 and lane-rate-3 |
+| Port register skew, clock skew at the top, slow | sign-off limits | 0.251 ns, 0.663 ns (passed) | top-rate-1 |
+| Static IR drop | 1.5% per rail at each level | partition 0.043% at 25.3 mW; top 0.290% at 143.3 mW | lane-rate-3, top-rate-1 |
+| Antenna, stricter deck (own check) | ratio 200 | 0 markers on the partition, the top and the top on the changed partition | `make antenna-strict-lane`, `make antenna-strict-top`, `make antenna-strict-top-eco`, lane-rate-3, top-rate-1, top-eco-rate-1 |
 | Updates per core cycle, every bin passing | at least 2.5 on every rate scene | workload 3.131, scenes A 2.741 and B 2.734 (release 1.1: 2.773, 2.432, 2.358); 4 of 64 sweep cars below 2.5, lowest 2.388 (34, 2.136), **missed** | bench workload and hotspot runs and `make rate-scenes`, rate-1 |
-| Update latency without contention | 5 core cycles | 4 (bank 0) and 5 (bank 1), longest 5 over 2,323 and 2,030 updates | `scripts/update_latency.sh`, release run |
-| Partition cells | 17,000 estimated, 34,000 limit | 20,462 logic cells (21,837 with buffers) | release run sign-off synthesis count |
-| Top cells | 13,000 estimated, 26,000 limit | 15,399 logic cells (16,569 with buffers) | release run sign-off synthesis count |
+| Update latency without contention | 5 core cycles | 4 and 5, longest 5 over 1,568 (workload) and 2,059 (random) updates | `scripts/update_latency.sh` on the present RTL |
+| Partition cells | 17,000 estimated, 34,000 limit | 21,578 logic cells (23,059 with buffers) | lane-rate-3 sign-off synthesis count |
+| Top cells | 13,000 estimated, 26,000 limit | 21,205 logic cells (22,840 with buffers) | top-rate-1 sign-off synthesis count |
 | Update queue depth | 4 to 16, planned 8 | 10 (8 in release 1.1) | update-rate record |
-| RTL line and branch coverage | 90% | partition 98.9% lines, 97.5% branches; top 99.1% lines, 98.1% branches | release run |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 86.7% and 80.0%, top 93.3% and 90.0% (passed); survivors listed in the mutants record | release run |
+| RTL line and branch coverage | 90% | partition 99.4% lines, 98.7% branches; top 99.5% lines, 98.9% branches | lane-rate-3, top-rate-1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 83.3% and 85.0% (**open**); top 93.3% and 95.0% (passed); survivors listed in the mutants record | lane-rate-3, top-rate-1 |
+
+Release 1.1's own targets and figures are in its record, `runs/release-1.1.rst`.
 
 ## Tools
 
