@@ -140,7 +140,7 @@ The top's flow ran on lane-rate-3's views as run top-rate-1, in the working buil
 - A third round, run from the second round's database with the parasitics that sign-off's timing groups had extracted from it, found only one fanout miss: the ``clk`` port, which the static timer counts as driving 18 loads against a limit of 8. Six of them are cells and 12 are the antenna diodes that the first round put beside them, and sign-off's fanout item counts 6 (``worst clk 6 (at most 8)``). No round could have come out clean, so ``make dbs_top-repair`` could never have converged. The round now counts each reported pin again without its net's diodes (commit 7b94d74). Run again, the third round found nothing to repair and wrote its clean marker, so the flow's loop ends after three rounds with the repair variant taken from the second round's database, which is the one signed off below. On the base database the same count reads the four fanout pins of the first round as within their limit (``place17400/X``: 5 loads and 25 diodes), and that round still repairs its slew, capacitance and clock misses, so its database does not change.
 - Full sign-off run on the repair variant (``signoff run signoff/dbs_top.toml --record``): **SIGNOFF OPEN**, 29 checks passed, open only ``levels``, since the partition's own report is OPEN on its mutant bar. Every other check passed: setup +0.114 ns at slow (``u_xbar.g_lane[0].g_buffer[1].u_buffer.read_pointer[2]`` into ``u_xbar.empty``), hold +0.179 ns at slow and +0.081 ns at fast, electrical 19 of 19 (``clk`` fanout 6, worst capacitance 287.9 fF against 300), port registers within 0.251 ns of their mean of 3.488 ns at slow, clock skew 0.663 ns, 0 routing and 0 DRC violations, LVS clean over 278,985 instances, IR drop 0.290% (VSS) and 0.128% (VDD), 143.3 mW at the workload, standard-cell area 806,254 um², 21,205 cells by sign-off's count (at most 39,000), and the top's own mutants, coverage and gate-level runs.
 - The project's own checks on top-rate-1 passed: ``make scan-shift-top`` (24 chains, each pattern out after exactly its chain's length: the partition chains 792 to 794 flops, the top's core chains 16 to 19 1,621 to 1,624, the link chains 146), ``make antenna-strict-top`` (0 markers), ``make flat-timing`` and ``make flat-timing-sample``. The floorplan check (``scripts/check_top_floorplan.tcl``, the command of ``make dbs_top-check-floorplan``) ran on the base run's placed database by its command line: all targets met, 60.4% utilization of the L. ``make dbs_top-check-floorplan`` itself was stopped, since in a new checkout the flow's date rules start again from synthesis (their output was byte for byte the same up to the placement step at which it was stopped, and the base run's folder was put back from a copy).
-- Flat timing on both levels' sign-off netlists and parasitics (``make flat-timing``): setup +0.005 ns at slow, on the same top path as sign-off's worst (``read_pointer[2]`` into ``u_xbar.empty``), where the top's sign-off reads +0.114 ns; hold +0.116 ns at slow and +0.005 ns at fast, inside ``u_lane0`` (``u_pipe.s5_valid`` into ``frm_lane_idle``). The means of the top's and the partitions' ``clk`` flops agree within 0.040 ns at slow and 0.056 ns at fast; the flops and clock gates of both levels span 3.309 to 4.138 ns at slow. A report of that path from the flat session (a scratch copy of ``scripts/flat_timing.tcl`` with one ``report_checks`` added, not a committed check) reads the launch clock 0.049 ns later and the data path 0.067 ns slower than the top's sign-off report, with every net on it about 5% heavier on the late path and about 6% lighter on the early one: the ``clk`` port's net is 0.2207 pF launching and 0.1979 pF capturing, against 0.2105 pF at both in sign-off's report. Why the two sessions load the same SPEF differently has not been traced.
+- Flat timing on both levels' sign-off netlists and parasitics (``make flat-timing``): setup +0.005 ns at slow, on the same top path as sign-off's worst (``read_pointer[2]`` into ``u_xbar.empty``), where the top's sign-off reads +0.114 ns; hold +0.116 ns at slow and +0.005 ns at fast, inside ``u_lane0`` (``u_pipe.s5_valid`` into ``frm_lane_idle``). The means of the top's and the partitions' ``clk`` flops agree within 0.040 ns at slow and 0.056 ns at fast; the flops and clock gates of both levels span 3.309 to 4.138 ns at slow. A report of that path from the flat session (a scratch copy of ``scripts/flat_timing.tcl`` with one ``report_checks`` added, not a committed check) reads the launch clock 0.049 ns later and the data path 0.067 ns slower than the top's sign-off report, with every net on it about 5% heavier on the late path and about 6% lighter on the early one: the ``clk`` port's net is 0.2207 pF launching and 0.1979 pF capturing, against 0.2105 pF at both in sign-off's report. Why the two sessions load the same SPEF differently has not been traced. One difference between them is the timer: flat timing runs in the standalone OpenSTA (``sta``, version 3.1.0), and sign-off's timing sessions in OpenROAD's; the same script could not be run in OpenROAD as it stands (OpenROAD's ``link_design`` has no ``-no_black_boxes`` and wants a technology read first), so that difference was not tested.
 - The top's own ``clk`` flops and clock gates on sign-off's parasitics (``scripts/clock_arrivals.tcl``) span 3.391 to 4.086 ns at slow (0.695 ns; 3.527 to 3.931 ns from the 1st to the 99th percentile), mean 3.663 ns. The latest are the staging SRAMs' read-data capture flops of ``u_fifo0`` and ``u_fifo1`` and their read-side pointers (``clkbuf_leaf_10``, ``_11``, ``_68`` and ``_72`` of ``clk_regs``, up to 4.086 ns).
 
 Sign-off's summary lines on top-rate-1, and flat timing's at slow::
