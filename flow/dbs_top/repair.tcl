@@ -428,6 +428,32 @@ if {$spread_outliers} {
     }
   }
 
+  # A tree buffer whose leaves all took relays drives nothing now, and the
+  # router stops on a net without loads (DRT-0222), so it comes out.
+  dict for {net_name leaves} $late {
+    set net [$block findNet $net_name]
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend loads $pin
+      }
+    }
+    if {[llength [lsearch -all -inline -not -exact [lmap pin $loads { [[$pin getInst] getMaster] getType }] CORE_ANTENNACELL]]} {
+      continue
+    }
+    set buffer [[net_driver $net] getInst]
+    set input [[$buffer findITerm A] getNet]
+    puts "repair: [$buffer getName] drives no leaf now and comes out, with [llength $loads] antenna diodes on its net"
+    foreach pin $loads {
+      odb::dbInst_destroy [$pin getInst]
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    if {[$input getWire] ne "NULL"} {
+      odb::dbWire_destroy [$input getWire]
+    }
+  }
+
   # early flops, by net
   set early [dict create]
   dict for {pin sta_pin} $::spread_sinks {
