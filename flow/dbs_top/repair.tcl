@@ -190,6 +190,11 @@ puts [format "repair: top clk sinks from %.3f to %.3f ns (spread %.3f ns), mean 
   [lindex $spread_arrivals 0] [lindex $spread_arrivals end] [expr {[lindex $spread_arrivals end] - [lindex $spread_arrivals 0]}] \
   $spread_mean $spread_outliers $spread_low $spread_high]
 
+# The router takes a net as changed only from here on, so the clock mends
+# below, whose new nets would otherwise get no guides, come after this.
+remove_fillers
+global_route -start_incremental
+
 # Cells as they stand, to find what the repair changed
 set before {}
 foreach inst [$block getInsts] {
@@ -585,8 +590,6 @@ if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
   exit
 }
 
-remove_fillers
-global_route -start_incremental
 
 # Clock fanout
 # The tree builder can leave a root driving more sinks than the Liberty's
@@ -808,6 +811,15 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "repair: [llength $unrouted] nets left unrouted: [lrange $unrouted 0 9]"
+}
 
 filler_placement $::env(FILL_CELLS)
 source $::env(TOP_FLOW_DIR)/connect.tcl
