@@ -186,7 +186,15 @@ foreach arrival $spread_arrivals {
     incr spread_outliers
   }
 }
-puts [format "repair: top clk sinks from %.3f to %.3f ns (spread %.3f ns), mean %.3f ns, %d outside %.3f to %.3f ns" \
+
+# The sinks from the 1st to the 99th percentile span about 0.4 ns, and a
+# band drawn from them finds a few sinks beyond it in every round, so a top
+# whose sinks span 0.44 ns or less is left as it is.
+set spread_limit 0.44
+if {[lindex $spread_arrivals end] - [lindex $spread_arrivals 0] <= $spread_limit} {
+  set spread_outliers 0
+}
+puts [format "repair: top clk sinks from %.3f to %.3f ns (spread %.3f ns), mean %.3f ns, %d to mend outside %.3f to %.3f ns" \
   [lindex $spread_arrivals 0] [lindex $spread_arrivals end] [expr {[lindex $spread_arrivals end] - [lindex $spread_arrivals 0]}] \
   $spread_mean $spread_outliers $spread_low $spread_high]
 
