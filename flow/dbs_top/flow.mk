@@ -154,10 +154,13 @@ dbs_top-report: dbs_top-final
 # sized on estimates, so rounds go on until one finds nothing to repair, and
 # the run it started from becomes the flow variant repair, with its report and
 # GDS. The target fails, after writing that variant, if the last round still
-# found something. The rounds always run again when asked for.
+# found something. The rounds always run again when asked for. The clock
+# spread mend of the first rounds moves the top's mean by some 20 ps, and the
+# partitions' clocks then take a round of their own, so five rounds are
+# allowed.
 TOP_REPAIR_ROUNDS = $(TOP_WORK)/results/ihp-sg13g2/dbs_top
 TOP_REPAIR_SIGNOFF = build/signoff
-TOP_REPAIR_MAX_ROUNDS = 4
+TOP_REPAIR_MAX_ROUNDS = 5
 
 dbs_top-repair: dbs_top-final
 	@start=$(TOP_RESULTS); source=base; round=1; converged=0; \
