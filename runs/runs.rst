@@ -516,3 +516,23 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0
      - 806,254
      - 7b94d74
+   * - top-rate-2
+     - ``dbs_top``
+     - top-rate-1's routed base; repair rounds with the clock spread mend (rounds 2 to 5 run by hand with the loop's commands after round 2 broke on an edit of its script; round 5 found nothing), repair variant from round 4 with GDS; full sign-off run: SIGNOFF OPEN, 29 checks passed, open only ``levels``; flat timing passed (setup +0.001, hold +0.005 fast); top's own clock spread 0.396 ns on round 3's database (``runs/top-clock-spread.rst``)
+     - +0.110 (func, sign-off)
+     - 0
+     - +0.199 slow, +0.081 fast (sign-off)
+     - 0
+     - 0
+     - 806,938
+     - c3dccf1
+   * - top-eco-rate-2
+     - ``dbs_top_eco``
+     - top-rate-2's repair variant on eco-rate-1's views; full sign-off run: SIGNOFF OPEN, 30 checks passed, open only ``levels``; frozen check clean; flat timing passed (setup +0.001, hold +0.005 fast)
+     - +0.110 (func, sign-off)
+     - 0
+     - +0.199 slow, +0.081 fast (sign-off)
+     - 0
+     - 0
+     - 806,938
+     - c3dccf1

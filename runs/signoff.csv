@@ -28,30 +28,30 @@ dbs_lane_eco,synth_cells,23090
 dbs_lane_eco,timed_endpoints,17311
 dbs_lane_eco,wire_length_um,1.20842e+06
 dbs_top,bench_updates_per_cycle,3.131
-dbs_top,cell_area_um2,806254
+dbs_top,cell_area_um2,806938
 dbs_top,core_area_um2,1.16331e+07
 dbs_top,die_area_um2,1.17859e+07
 dbs_top,excepted_endpoints,5417
 dbs_top,exceptions,12
-dbs_top,hold_slack_ns,0.080599
+dbs_top,hold_slack_ns,0.08059
 dbs_top,max_delays_ns,58.333
 dbs_top,period_ns,8.333
-dbs_top,power_mw,143.268
-dbs_top,setup_slack_ns,0.11388
+dbs_top,power_mw,143.512
+dbs_top,setup_slack_ns,0.109623
 dbs_top,synth_cells,22840
 dbs_top,timed_endpoints,34872
-dbs_top,wire_length_um,3.47727e+06
+dbs_top,wire_length_um,3.47847e+06
 dbs_top_eco,bench_updates_per_cycle,3.183
-dbs_top_eco,cell_area_um2,806254
+dbs_top_eco,cell_area_um2,806938
 dbs_top_eco,core_area_um2,1.16331e+07
 dbs_top_eco,die_area_um2,1.17859e+07
 dbs_top_eco,excepted_endpoints,5417
 dbs_top_eco,exceptions,12
-dbs_top_eco,hold_slack_ns,0.080599
+dbs_top_eco,hold_slack_ns,0.08059
 dbs_top_eco,max_delays_ns,58.333
 dbs_top_eco,period_ns,8.333
-dbs_top_eco,power_mw,143.44
-dbs_top_eco,setup_slack_ns,0.11388
+dbs_top_eco,power_mw,143.685
+dbs_top_eco,setup_slack_ns,0.109623
 dbs_top_eco,synth_cells,22840
 dbs_top_eco,timed_endpoints,34872
-dbs_top_eco,wire_length_um,3.47727e+06
+dbs_top_eco,wire_length_um,3.47847e+06

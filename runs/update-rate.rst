@@ -126,7 +126,7 @@ Accumulator change on lane-rate-3
 Top layout
 ----------
 
-The top's flow ran on lane-rate-3's views as run top-rate-1, in the working build.
+The top's flow ran on lane-rate-3's views as run top-rate-1, in the working build. Its clock spread was mended afterwards in the repair rounds of run top-rate-2, which took top-rate-1's routed base and is the present tree's top (the record of the top's clock spread).
 
 - Clock tree stage: the partitions' ``clk`` pins at 1.51 to 1.58 ns at slow on the placement estimate, their flops within 0.05 ns of the top's own mean of 3.796 ns (3.634 to 3.897 ns), which is about 0.5 ns later than release 1.1's, since each partition's insertion grew by about 0.6 ns.
 - Global routing stopped three times with DPL-0036. The stage's repair_design legalizes the buffers that it adds by itself, at the placer's default reach, and wire21707 lay on a blockage in the west arm with no free site within 800 x 400 um. A wrapper of ``detailed_placement`` did not help, since the legalization runs inside repair_design. The stage's hook now moves each added buffer that stands on no row or over a cell, halo or blockage to the nearest row point to its driver, then legalizes and checks (commit 8a59761). It moved that one buffer from (2103.84, 2033.64) to (2220.55, 1326.78), beside its driver.
