@@ -1,20 +1,20 @@
-// Update credits, one counter for each destination partition
+// Update credits, one counter shared by the four destination partitions
 module dbs_lane_credit import dbs_pkg::*; (
   input  logic       clk,
   input  logic       rst_n,
 
   input  logic [3:0] lane_upd_credit,
   input  logic       send,
-  input  logic [1:0] destination,
   output logic [3:0] available
 );
 
   localparam int COUNT_BITS = $clog2(LANE_UPD_CREDITS + 1);
 
-  logic [3:0] returned;
-  logic [3:0] nonzero;
-  logic [COUNT_BITS-1:0] count [4];
-  logic [COUNT_BITS-1:0] count_next [4];
+  logic [3:0]            returned;
+  logic [2:0]            returned_count;
+  logic                  nonzero;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
 
   // port register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -25,33 +25,25 @@ module dbs_lane_credit import dbs_pkg::*; (
     end
   end
 
-  // counters
-  // A returned credit counts in the cycle in which it is registered, so a
-  // destination's credit goes round in 4 cycles and 4 of its credits keep one
-  // update a cycle going. The other 4 let the lane run ahead with updates for
-  // other partitions while this one's crossbar output serves other lanes. The
-  // zero test has a register of its own to keep the compare out of the stall
-  // decision.
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      count_next[k] = count[k] + COUNT_BITS'(returned[k]) - COUNT_BITS'(send && destination == 2'(k));
-    end
-  end
+  // counter
+  // Every returned credit counts in the cycle in which it is registered,
+  // whichever partition sent it, so a credit goes round in 4 cycles. The zero
+  // test has a register of its own to keep the compare out of the stall
+  // decision. Every destination sees the same credits, so all four bits of
+  // available are equal.
+  assign returned_count = 3'(returned[0]) + 3'(returned[1]) + 3'(returned[2]) + 3'(returned[3]);
+  assign count_next = count + COUNT_BITS'(returned_count) - COUNT_BITS'(send);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        count[k] <= COUNT_BITS'(LANE_UPD_CREDITS);
-        nonzero[k] <= 1'b1;
-      end
+      count <= COUNT_BITS'(LANE_UPD_CREDITS);
+      nonzero <= 1'b1;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        count[k] <= count_next[k];
-        nonzero[k] <= count_next[k] != '0;
-      end
+      count <= count_next;
+      nonzero <= count_next != '0;
     end
   end
 
-  assign available = nonzero | returned;
+  assign available = {4{nonzero || (returned != '0)}};
 
 endmodule

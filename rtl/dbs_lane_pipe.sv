@@ -1,5 +1,5 @@
-// Lane pipeline: maps each bin to a grid cell and holds the update until its
-// destination partition has a credit. Every stage register sits behind one
+// Lane pipeline: maps each bin to a grid cell and holds the update until the
+// lane has a credit. Every stage register sits behind one
 // clock gate that opens when the pipeline advances, so the whole pipeline
 // stalls while the hold register waits for a credit. A bin that fails the
 // threshold, Doppler limit or window test continues as a bubble.
@@ -476,7 +476,6 @@ module dbs_lane_pipe (
     .rst_n(rst_n),
     .lane_upd_credit(lane_upd_credit),
     .send(send),
-    .destination(destination),
     .available(available)
   );
 

@@ -14,10 +14,11 @@ package dbs_pkg;
   // per-bank update queue, 4 to 16 entries
   localparam int UPDATE_QUEUE_DEPTH = 10;
 
-  // Credit loops across the partition boundary. Lane update credits are per
-  // destination, and each crossbar buffer holds that many, a power of two.
+  // Credit loops across the partition boundary. A lane's update credits are
+  // shared by its four destinations, and its crossbar input holds that many
+  // updates.
   localparam int BIN_CREDITS = 4;
-  localparam int LANE_UPD_CREDITS = 8;
+  localparam int LANE_UPD_CREDITS = 24;
 
   // configuration packet types, header bits [31:28]
   localparam logic [3:0] CFG_MOTION = 4'd1;

@@ -1,7 +1,8 @@
-// Update crossbar: each lane sorts its updates into four buffers by owner
-// partition {y[0], x[2]}, so a busy partition holds up no other, and each
-// partition's output takes one update a cycle from those buffers in turn.
-// Writing the buffer is the top-side register of the lane port.
+// Update crossbar: each lane's input holds one head register per owner
+// partition {y[0], x[2]} and a pool of updates that the four share, so a busy
+// partition holds up no other, and each partition's output takes one update a
+// cycle from the lanes' heads in turn. Writing the input is the top-side
+// register of the lane port.
 module dbs_xbar import dbs_pkg::*; (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,32 +16,35 @@ module dbs_xbar import dbs_pkg::*; (
   output logic             empty
 );
 
-  localparam int X2_BIT = CELL_BITS + 2;
-  localparam int Y0_BIT = CELL_BITS + GRID_BITS;
-
-  logic [3:0][1:0]                  destination;
   logic [3:0][3:0]                  occupied;
   logic [3:0][3:0][UPD_BITS-1:0]    head;
   logic [3:0][3:0]                  grant;
   logic [3:0][3:0]                  lane_credit;
+  logic [3:0][3:0]                  input_read;
+  logic [3:0][3:0]                  input_occupied;
+  logic [3:0][3:0][UPD_BITS-1:0]    input_head;
+  logic [3:0]                       input_empty;
 
-  // Buffers are indexed [destination][lane] here, so that each output sees its
-  // own four heads as one bus. in_credit is indexed [lane][destination].
+  // Heads are indexed [destination][lane] here, so that each output sees its
+  // own four heads as one bus. The inputs and in_credit are indexed
+  // [lane][destination].
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign destination[lane] = {in_data[lane][Y0_BIT], in_data[lane][X2_BIT]};
+    dbs_xbar_input u_input (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_mode(scan_mode),
+      .write(in_valid[lane]),
+      .write_data(in_data[lane]),
+      .read(input_read[lane]),
+      .occupied(input_occupied[lane]),
+      .head(input_head[lane]),
+      .empty(input_empty[lane])
+    );
 
-    for (genvar part = 0; part < 4; part++) begin : g_buffer
-      dbs_xbar_buffer u_buffer (
-        .clk(clk),
-        .rst_n(rst_n),
-        .scan_mode(scan_mode),
-        .write(in_valid[lane] && (destination[lane] == 2'(part))),
-        .write_data(in_data[lane]),
-        .read(grant[part][lane]),
-        .occupied(occupied[part][lane]),
-        .head(head[part][lane])
-      );
-
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      assign input_read[lane][part] = grant[part][lane];
+      assign occupied[part][lane] = input_occupied[lane][part];
+      assign head[part][lane] = input_head[lane][part];
       assign in_credit[lane][part] = lane_credit[part][lane];
     end
   end
@@ -59,7 +63,7 @@ module dbs_xbar import dbs_pkg::*; (
     );
   end
 
-  // Empty looks only at the buffers and output registers, not at the lane
+  // Empty looks only at the inputs and output registers, not at the lane
   // pins, which are 2 mm of wire away. An update written in this cycle shows
   // one cycle later, which the frame controller allows for, since it counts
   // empty cycles only after every lane has been idle for two cycles.
@@ -67,7 +71,7 @@ module dbs_xbar import dbs_pkg::*; (
     if (!rst_n) begin
       empty <= 1'b1;
     end else begin
-      empty <= (occupied == '0) && (out_valid == '0);
+      empty <= (input_empty == '1) && (out_valid == '0);
     end
   end
 

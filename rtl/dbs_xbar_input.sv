@@ -1,0 +1,186 @@
+// Crossbar input of one lane. Each destination partition has a head register,
+// which its crossbar output sees and reads on a grant, and updates whose head is
+// taken wait in a pool that the four destinations share. An update goes straight
+// into its head when that head is free in this cycle, else into the lowest free
+// pool entry, and each cycle the pool refills at most one free head, taking the
+// destinations in turn.
+module dbs_xbar_input import dbs_pkg::*; (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_mode,
+
+  // lane port
+  input  logic                     write,
+  input  logic [UPD_BITS-1:0]      write_data,
+
+  // heads for partitions 0 to 3
+  input  logic [3:0]               read,
+  output logic [3:0]               occupied,
+  output logic [3:0][UPD_BITS-1:0] head,
+  output logic                     empty
+);
+
+  localparam int X2_BIT = CELL_BITS + 2;
+  localparam int Y0_BIT = CELL_BITS + GRID_BITS;
+
+  // An update goes to the pool only while its own head is taken, so with
+  // LANE_UPD_CREDITS credits the pool never holds more than one less.
+  localparam int POOL_SIZE = LANE_UPD_CREDITS - 1;
+
+  logic [1:0]                write_part;
+  logic [3:0]                head_valid;
+  logic [3:0]                free;
+  logic [3:0]                take;
+  logic                      to_pool;
+
+  logic [POOL_SIZE-1:0]      pool_valid;
+  logic [UPD_BITS-1:0]       entry [POOL_SIZE];
+  logic [1:0]                entry_part [POOL_SIZE];
+  logic [POOL_SIZE-1:0]      spare;
+  logic                      spare_found;
+  logic [3:0]                waiting;
+  logic [POOL_SIZE-1:0]      first [4];
+
+  logic [1:0]                turn;
+  logic [1:0]                candidate;
+  logic                      chosen;
+  logic [1:0]                refill_part;
+  logic [POOL_SIZE-1:0]      pick;
+  logic [UPD_BITS-1:0]       refill_data;
+  logic                      refill_done;
+
+  // incoming update
+  assign write_part = {write_data[Y0_BIT], write_data[X2_BIT]};
+  assign free = ~head_valid | read;
+
+  for (genvar part = 0; part < 4; part++) begin : g_take
+    assign take[part] = write && (write_part == 2'(part)) && free[part];
+  end
+
+  assign to_pool = write && !free[write_part];
+
+  // lowest free pool entry
+  always_comb begin
+    spare = '0;
+    spare_found = 1'b0;
+    for (int slot = 0; slot < POOL_SIZE; slot++) begin
+      if (!spare_found && !pool_valid[slot]) begin
+        spare[slot] = 1'b1;
+        spare_found = 1'b1;
+      end
+    end
+  end
+
+  // pool entries
+  // Each entry is written only through its own clock gate, so the entries need
+  // no reset and no enable mux.
+  for (genvar slot = 0; slot < POOL_SIZE; slot++) begin : g_entry
+    logic                entry_clk;
+    logic [UPD_BITS-1:0] value;
+
+    dbs_clock_gate u_gate (
+      .clk(clk),
+      .enable(to_pool && spare[slot]),
+      .scan_mode(scan_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= write_data;
+    end
+
+    assign entry[slot] = value;
+    assign entry_part[slot] = {value[Y0_BIT], value[X2_BIT]};
+  end
+
+  // lowest pool entry of each destination
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      waiting[part] = 1'b0;
+      first[part] = '0;
+      for (int slot = 0; slot < POOL_SIZE; slot++) begin
+        if (!waiting[part] && pool_valid[slot] && entry_part[slot] == 2'(part)) begin
+          first[part][slot] = 1'b1;
+          waiting[part] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // refill, round robin from turn
+  // The destination is chosen from registers alone, and a refill whose head the
+  // incoming update takes waits a cycle. The lane data arrives late over the top
+  // wires, so it steers only the heads' loads and never the pool's read.
+  always_comb begin
+    chosen = 1'b0;
+    refill_part = '0;
+    for (int step = 0; step < 4; step++) begin
+      candidate = turn + 2'(step);
+      if (!chosen && free[candidate] && waiting[candidate]) begin
+        chosen = 1'b1;
+        refill_part = candidate;
+      end
+    end
+  end
+
+  assign pick = first[refill_part];
+  assign refill_done = chosen && !take[refill_part];
+
+  always_comb begin
+    refill_data = '0;
+    for (int slot = 0; slot < POOL_SIZE; slot++) begin
+      refill_data = refill_data | ({UPD_BITS{pick[slot]}} & entry[slot]);
+    end
+  end
+
+  // head registers
+  for (genvar part = 0; part < 4; part++) begin : g_head
+    logic                head_clk;
+    logic [UPD_BITS-1:0] value;
+
+    dbs_clock_gate u_gate (
+      .clk(clk),
+      .enable(take[part] || (chosen && refill_part == 2'(part))),
+      .scan_mode(scan_mode),
+      .gated_clk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      value <= take[part] ? write_data : refill_data;
+    end
+
+    assign head[part] = value;
+  end
+
+  // valid flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= '0;
+      pool_valid <= '0;
+      turn <= '0;
+    end else begin
+      for (int part = 0; part < 4; part++) begin
+        head_valid[part] <= take[part] || (refill_done && refill_part == 2'(part)) || (head_valid[part] && !read[part]);
+      end
+      pool_valid <= (pool_valid & ~({POOL_SIZE{refill_done}} & pick)) | ({POOL_SIZE{to_pool}} & spare);
+      if (refill_done) begin
+        turn <= refill_part + 2'd1;
+      end
+    end
+  end
+
+  assign occupied = head_valid;
+  assign empty = (head_valid == '0) && (pool_valid == '0);
+
+  // The lane's credits keep an update from reaching a full pool, where it
+  // would be lost.
+  always_ff @(posedge clk) begin
+    if (rst_n && to_pool) begin
+      assert (!(&pool_valid));
+    end
+    if (rst_n) begin
+      assert ($countones(head_valid) + $countones(pool_valid) <= LANE_UPD_CREDITS);
+    end
+  end
+
+endmodule
