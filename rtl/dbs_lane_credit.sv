@@ -5,7 +5,7 @@ module dbs_lane_credit import dbs_pkg::*; (
 
   input  logic [3:0] lane_upd_credit,
   input  logic       send,
-  output logic [3:0] available
+  output logic       available
 );
 
   localparam int COUNT_BITS = $clog2(LANE_UPD_CREDITS + 1);
@@ -29,8 +29,7 @@ module dbs_lane_credit import dbs_pkg::*; (
   // Every returned credit counts in the cycle in which it is registered,
   // whichever partition sent it, so a credit goes round in 4 cycles. The zero
   // test has a register of its own to keep the compare out of the stall
-  // decision. Every destination sees the same credits, so all four bits of
-  // available are equal.
+  // decision.
   assign returned_count = 3'(returned[0]) + 3'(returned[1]) + 3'(returned[2]) + 3'(returned[3]);
   assign count_next = count + COUNT_BITS'(returned_count) - COUNT_BITS'(send);
 
@@ -44,6 +43,6 @@ module dbs_lane_credit import dbs_pkg::*; (
     end
   end
 
-  assign available = {4{nonzero || (returned != '0)}};
+  assign available = nonzero || (returned != '0);
 
 endmodule

@@ -118,8 +118,7 @@ module dbs_lane_pipe (
   logic        hold_valid;
   logic [29:0] hold_data;
 
-  logic [3:0] available;
-  logic [1:0] destination;
+  logic       available;
   logic       send;
 
   logic [7:0]  half_doppler;
@@ -151,9 +150,8 @@ module dbs_lane_pipe (
   logic in_window;
 
   // stall
-  assign destination = {hold_data[23], hold_data[18]};
-  assign send = hold_valid && available[destination];
-  assign advance = !hold_valid || available[destination];
+  assign send = hold_valid && available;
+  assign advance = !hold_valid || available;
 
   dbs_clock_gate u_pipe_gate (
     .clk(clk),
