@@ -12,7 +12,7 @@ package dbs_pkg;
   localparam int UPD_BITS = 30;
 
   // per-bank update queue, 4 to 16 entries
-  localparam int UPDATE_QUEUE_DEPTH = 10;
+  localparam int UPDATE_QUEUE_DEPTH = 9;
 
   // Credit loops across the partition boundary. A lane's update credits are
   // shared by its four destinations, and its crossbar input holds that many
