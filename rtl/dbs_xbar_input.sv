@@ -109,8 +109,10 @@ module dbs_xbar_input import dbs_pkg::*; (
 
   // refill, round robin from turn
   // The destination is chosen from registers alone, and a refill whose head the
-  // incoming update takes waits a cycle. The lane data arrives late over the top
-  // wires, so it steers only the heads' loads and never the pool's read.
+  // incoming update takes is dropped for the cycle. The lane data arrives late
+  // over the top wires, so it steers only the heads' loads and never the pool's
+  // read. The turn moves on after a dropped refill too, or a run of updates to
+  // one partition would keep every other head of the lane from its pool.
   always_comb begin
     chosen = 1'b0;
     refill_part = '0;
@@ -163,7 +165,7 @@ module dbs_xbar_input import dbs_pkg::*; (
         head_valid[part] <= take[part] || (refill_done && refill_part == 2'(part)) || (head_valid[part] && !read[part]);
       end
       pool_valid <= (pool_valid & ~({POOL_SIZE{refill_done}} & pick)) | ({POOL_SIZE{to_pool}} & spare);
-      if (refill_done) begin
+      if (chosen) begin
         turn <= refill_part + 2'd1;
       end
     end
