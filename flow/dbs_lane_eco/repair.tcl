@@ -116,24 +116,11 @@ repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-# Legalization of what repair added, with every frozen cell locked
-set status [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    dict set status [$inst getName] PLACED
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {name placement} $status {
-  [$block findInst $name] setPlacementStatus $placement
-}
-check_placement -verbose
-global_connect
-
 # No frozen cell may have gone. One that repair sized takes its frozen cell
-# again, in place: the frozen check keeps every frozen cell as it was, and
-# sign-off judges the result.
+# again, in place, before legalization: the frozen check keeps every frozen
+# cell as it was, and a larger master left until after legalization can
+# overlap its locked neighbours (DPL-0033 on eco-rate-2, fanout7847 sized to
+# sg13g2_buf_2 over _36104_). Sign-off judges the result.
 set restored 0
 dict for {name master} $masters {
   set inst [$block findInst $name]
@@ -149,6 +136,22 @@ dict for {name master} $masters {
   }
 }
 puts "ECO: $restored frozen cells sized by repair and restored"
+
+# Legalization of what repair added, with every frozen cell locked
+set status [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    dict set status [$inst getName] PLACED
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
+}
+check_placement -verbose
+global_connect
+
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
