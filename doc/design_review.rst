@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second reading of the plan against the requirements added the cases from D1 on. The update-rate change after release 1.1 was reviewed the same way, twice, and gave the U rows. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second reading of the plan against the requirements added the cases from D1 on. The update-rate change after release 1.1 was reviewed the same way, twice, and its shared lane credits once more, which gave the U rows. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -95,10 +95,25 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - U1
      - Four corner radars around a car with every bin passing (scene A: D = 128, G = 128, 0.10 cells a range gate; scene B: D = 256, G = 64, 0.20) gave 2.432 and 2.358 updates per cycle, and 34 of 64 random cars of that kind fell below 2.5. The lanes start together and their updates meet at one partition's output for long stretches. A lane with only the 4 credits of its loop stalled whole at its first update for the busy partition, while the other outputs idled, and 8 bank credits left little of each queue for the bank to pick runs from.
      - High
-     - 8 credits and 8-entry crossbar buffers per lane and destination, and a queue depth of 10. Not enough on 4 of the 64 cars (down to 2.388), which stay open (see U2).
+     - 24 lane credits shared by the four destinations, a crossbar input per lane with a head register per destination and a 23-entry pool that the destinations share, and a queue depth of 9 (see U2). Every car reaches 2.5 (lowest 2.574).
      - ``hotspot`` frames 2 and 3 (fail below 2.5), ``make rate-scenes`` (64 cars)
    * - U2
      - On the 4 cars still below 2.5 a lane waits for a credit in up to 42% of the frame's cycles, while each crossbar output has nothing to grant in 35 to 47% of them and no bank queue fills, so the lane's stall at its first update for a busy partition is still the limit. 16 credits and 16-entry buffers per lane and destination bring every car to 2.5 (lowest 2.522), but the top then synthesizes to 38,785 cells against its limit of 26,000. Sort queues of 8 per destination inside the lane cost about 20% more partition area than its fixed outline holds at the start utilization.
      - High
-     - None yet. Storage shared by a lane's four destinations, which the lane could pass a blocked update through, would go to the cause at less cost, and has not been tried. The miss is listed as open with its figure.
-     - ``make rate-scenes``
+     - Storage shared by a lane's four destinations: the lane stalls only when all 24 of its credits are out, and its updates for idle partitions pass a blocked one in the pool. The top comes to 25,111 cells.
+     - ``make rate-scenes`` (no car below 2.5), ``hotspot`` frames 2 and 3
+   * - U3
+     - The pool refills one free head a cycle, its destination chosen from registers. When the arriving update took the chosen head, the refill was dropped and the turn stayed, so a lane sending a run of updates to one cell of partition 1 chose partition 1 every cycle, and an update for partition 2 waited in the pool for the whole run while partition 2's output had nothing to grant.
+     - Medium
+     - The turn moves past the chosen destination also when the refill is dropped.
+     - The crossbar refill model's progress check (``make model``), which fails on the old rule; ``make rate-scenes``
+   * - U4
+     - The depth rule picks the depth nearest 17,000 cells among those at which every scene passes, but only depths 8 to 10 had been measured with shared credits, and depths 4 to 7 have fewer cells.
+     - Medium
+     - Depths 4 to 9 measured at 24 credits. Depths 4 to 8 leave 53 to 1 sweep cars below 2.5, so the depth is 9.
+     - Run rate-2 of the update-rate record
+   * - U5
+     - The top's 25,111 cells leave 889 below its limit of 26,000, and the pools' read multiplexers are most of the growth.
+     - Low
+     - None. The count is the synthesized count with buffers, the one that sign-off's synthesis reports.
+     - Sign-off's synthesis count of the top

@@ -59,7 +59,7 @@ Data path and latency
 
 A link delivers one 32-bit word (two bins) per 10 ns, which is 1.67 bins per core cycle. A lane takes at most one bin per core cycle, so the lanes set the offered rate of at most four bins per cycle, and the staging FIFOs absorb the difference with backpressure on ``sen*_tready``.
 
-Every interface between a partition and the top is registered on both sides. Flow control uses credits, kept per destination. In the crossbar each lane's updates wait in one buffer per destination, so one lane's updates for a busy partition never hold up another lane's. Within a lane they do. A lane sends its updates in order and stalls whole while its next update has no credit, so its later updates, for idle partitions too, wait behind that one (Interface, Lane processing).
+Every interface between a partition and the top is registered on both sides, with credits for flow control. A lane's update credits serve all four destinations, and the lane stalls only when it has none left (Interface, Lane processing). In the crossbar each lane has an input with a head register for each destination, which that destination's output sees and reads, and a pool that the four destinations share. An update goes straight into its head when the head is empty or read in that cycle, and into the lowest free pool entry otherwise. Each cycle the pool refills at most one free head, the destinations taking turns. The destination to refill is chosen from registers only, and the refill waits a cycle when the arriving update takes that head, so the late lane data never reaches the pool's read path. A busy partition therefore holds up neither another lane's updates nor this lane's updates for idle partitions, until the pool is full.
 
 .. list-table:: Update path without contention
    :header-rows: 1
@@ -69,7 +69,7 @@ Every interface between a partition and the top is registered on both sides. Flo
    * - 0
      - Lane output register
    * - 1
-     - Crossbar input buffer for its destination
+     - Head register for its destination in the lane's crossbar input
    * - 2
      - Crossbar output register
    * - 3
@@ -77,14 +77,14 @@ Every interface between a partition and the top is registered on both sides. Flo
    * - 4
      - Queue of bank 0 (bank 1 one cycle later, behind a register across the partition)
 
-The frame-end drain relies on this bound of 5 cycles. A lane credit goes round in 4 cycles (lane output register, crossbar buffer, top credit register, partition credit register), so 4 credits let a lane send one update every cycle to one partition. Each per-destination buffer holds 8 entries and the lane holds 8 credits for it, so that a lane can run up to 4 updates past a partition whose output is busy with other lanes before it stalls. Each crossbar output keeps one credit counter per bank, sized to the bank's queue.
+The frame-end drain relies on this bound of 5 cycles. A lane credit goes round in 4 cycles (lane output register, crossbar input, top credit register, partition credit register), so 4 credits let a lane send one update every cycle. The lane holds 24. An update goes into the pool only while its own head is taken, so the pool needs one entry less than the lane's credits, 23, and assertions in the input check that no update reaches a full pool and that a lane never has more than 24 updates in the top. The 20 credits beyond the loop's 4 let a lane run ahead of a partition whose output is busy with other lanes. Under contention an update can wait in the pool for hundreds of cycles (585 at most in the workload run) and can be overtaken by later updates for its partition, which is allowed because increments are unsigned and their order does not change a cell (Interface, Grid). Each crossbar output keeps one credit counter per bank, sized to the bank's queue.
 
 Throughput
 ----------
 
 Each bank's port does one read or one write per cycle. A word costs one read and one write however many of its updates merge, so a bank takes one update per cycle on a run of updates to one word and one every two cycles on distinct words. Eight banks therefore take at least 4 distinct-word updates per cycle, against a target of 2.5. The crossbar's four outputs take one update per cycle each, which also bounds the rate at 4, and at 1 while all four lanes send to one partition.
 
-That last bound is what limits scenes of the required use. The four corner radars start their spectra together, and their arcs of cells lie a few cells apart, so for long stretches two or all four lanes send to one partition while other partitions' outputs have nothing to do. Near the car most consecutive bins of a lane fall in one cell. A lane stalls whole when its next update has no credit (see Data path), so the rate depends on how far a lane can run ahead of a busy partition and how many updates a bank can pick its runs from. Each lane therefore holds 8 credits per destination against the 4 that its credit loop needs, and each bank queue holds 10 updates, since the bank's credit loop of about 7 cycles keeps most of a shallower queue's credits in transit.
+That last bound is what limits scenes of the required use. The four corner radars start their spectra together, and their arcs of cells lie a few cells apart, so for long stretches two or all four lanes send to one partition while other partitions' outputs have nothing to do. Near the car most consecutive bins of a lane fall in one cell. A lane stalls when all its credits are out (see Data path), so the rate depends on how far a lane can run ahead of a busy partition and how many updates a bank can pick its runs from. Each lane therefore holds 24 credits that its four destinations share, against the 4 that its credit loop needs, and each bank queue holds 9 updates, since the bank's credit loop of about 7 cycles keeps most of a shallower queue's credits in transit.
 
 The measured figure is the updates applied in a frame divided by the core cycles from the frame start to the first readout beat, with every bin passing and ``rd_tready`` held at 1. It must reach 2.5 on every scene in this table. The rate frames of the testbench fail below 2.5, and ``make rate-scenes`` fails when any of its scenes does.
 
@@ -117,9 +117,9 @@ The measured figure is the updates applied in a frame divided by the core cycles
      - 0.10 to 0.20
      - ``make rate-scenes``
 
-Release 1.1's design (4 credits, queue depth 8) gave 2.773 on the workload, 2.432 and 2.358 on scenes A and B, and fell below 2.5 on 34 of the 64 sweep scenes, down to 2.136. The present design gives 3.131, 2.741 and 2.734, and 4 sweep scenes, every one with D = 256, stay below 2.5, down to 2.388 (run rate-1 of the update-rate record). The target is therefore not met on those 4 scenes. On them a lane waits for a credit in up to 42% of the frame's cycles while each crossbar output has nothing to grant in 35 to 47% of them, so what limits them is the lane's stall at its first update for a busy partition, not the outputs or the banks. 16 credits and 16-entry buffers per lane and destination bring every sweep scene to 2.5 (lowest 2.522 at depth 10), but the top then synthesizes to 38,785 cells against its limit of 26,000, and sort queues of that size inside the lane do not fit the partition's outline. Scenes outside the table have not been measured.
+The design gives 3.422 on the workload and 2.827 and 2.932 on scenes A and B, and every sweep scene reaches 2.5, the lowest at 2.574 (scene 56, D = 256, G = 64; run rate-2 of the update-rate record). On the slowest scenes a lane still waits for a credit in about a third of the cycles, when its pool holds only updates for one busy partition. Scenes outside the table have not been measured.
 
-The queue depth ``UPDATE_QUEUE_DEPTH`` is chosen as the depth from 4 to 16 that comes nearest 17,000 cells per partition among the depths at which every scene of the table reaches 2.5. No depth does, so the depth is the one that leaves the fewest scenes below 2.5, with the highest lowest figure, among the depths whose cells the partition's fixed outline holds at the start utilization of 52% (within the floorplan check's 3 points). That is depth 10 (see Sizes).
+The queue depth ``UPDATE_QUEUE_DEPTH`` is chosen as the depth from 4 to 16 that comes nearest 17,000 cells per partition among the depths at which every scene of the table reaches 2.5. Every depth comes to more than 17,000 cells, so this is the smallest depth that passes, which is 9 (see Sizes).
 
 Bank and merge
 --------------
@@ -149,7 +149,7 @@ In the RTL the write buffer is the SRAM's own input register. Its write reaches 
 Model checking
 --------------
 
-The update credits and the bank pipeline are checked in two small Murphi models (``make model``, described in the README beside them). The credit model has two lanes into one crossbar output with two banks, 2 credits and 2-entry buffers, and checks that no update reaches a full buffer or queue, that credits are conserved, that one watched update is always in exactly one place, and that everything can drain. The pipeline model has a 3-entry queue, 3 words of 2 cells, increments of 1 and 2 and a ceiling of 3, and checks that every word ends at min(ceiling, sum), that idle is high only when memory is up to date, that an update which skips its read finds its base in the merge register, and that the bank can always drain. Neither fits at the RTL's sizes (8 credits, 10-entry queues), so both hold fewer entries.
+The update credits, the crossbar input's refill and the bank pipeline are checked in small Murphi models (``make model``, described in the README beside them). The credit model has two lanes and two partitions of one bank each, 3 shared lane credits, a pool of 2 and a queue of 1, with the RTL's registers between the lane and the bank. It checks that no update reaches a full pool or queue, that credits are conserved over all destinations, and that one watched update is always in exactly one place. A second run of the same model with one lane idle also checks that everything drains within a derived bound once the lanes stop, since the drain check with both lanes sending does not finish in five minutes, so drain after two lanes collide is not checked. The refill model has one crossbar input with 4 destinations, 7 credits and heads read at will, and checks that a free head whose partition has a pool entry gets it within 4 cycles. It fails on the turn rule that the review found wrong (see the design review, U3). The pipeline model has a 3-entry queue, 3 words of 2 cells, increments of 1 and 2 and a ceiling of 3, and checks that every word ends at min(ceiling, sum), that idle is high only when memory is up to date, that an update which skips its read finds its base in the merge register, and that the bank can always drain. None fits at the RTL's sizes (24 credits, 9-entry queues), so all hold fewer entries.
 
 Writing the models settled these points, which the RTL follows:
 
@@ -194,7 +194,7 @@ The top level is an L in a 1.6:1 bounding box (W = 1.6 H) around the safety cont
      - 0 to 0.5 H
      - Staging SRAMs in two facing pairs on the west edge, the crossbar at about (0.28 W, 0.25 H), configuration and readout at the south edge, the frame controller, and the safety status at the inner corner
 
-The partition's outline was derived from its synthesized area at RTL freeze and is now fixed in the flow's settings. The core is 2 x 784.48 um plus a 10 um halo on each side of each SRAM, rounded up to sites, so 1,589.28 um wide. Its height is (cell area / 0.52 + SRAM area) / width, rounded up to rows, where the cell area counts every flop at its scan flop's area and leaves out synthesis buffers. At 356,756 um2 of cells this gives a core of 1,589.28 x 623.70 um and, with 10 um of margin on each side, a die of 1,609.44 x 646.38 um. The cell area is 19% over the first estimate, because the lane's seven multipliers and the banks came out larger than planned (see Sizes). The eight lane credits per destination and the queue depth of 10 (see Throughput) raised it to 377,125 um2, which puts the fixed outline's utilization at floorplan at 54.6%.
+The partition's outline was derived from its synthesized area at RTL freeze and is now fixed in the flow's settings. The core is 2 x 784.48 um plus a 10 um halo on each side of each SRAM, rounded up to sites, so 1,589.28 um wide. Its height is (cell area / 0.52 + SRAM area) / width, rounded up to rows, where the cell area counts every flop at its scan flop's area and leaves out synthesis buffers. At 356,756 um2 of cells this gives a core of 1,589.28 x 623.70 um and, with 10 um of margin on each side, a die of 1,609.44 x 646.38 um. The cell area is 19% over the first estimate, because the lane's seven multipliers and the banks came out larger than planned (see Sizes). The shared lane credits and the queue depth of 9 (see Throughput) bring it to 364,629 um2, which puts the fixed outline's utilization at floorplan at 52.8%.
 
 For the top, 0.5 H = 2 x 646.38 + 40 + 2 x 11.34 rounded to rows, so H = 2,714.04 um, W = 1.6 H = 4,342.56 um and the L is 9.1 mm2. With the plan's first estimate the L would have been 6.9 mm2. The west arm's width of 0.55 W = 2,388 um holds a partition (1,609 um) and a strip of 759 um, and the south arm's 0.45 W = 1,954 um holds a partition and a strip of 335 um. From the crossbar the partitions' pins are about 1.95 mm (P0), 1.35 mm (P1), 1.5 mm (P2) and 1.3 mm (P3) of top-level wire away. From the staging SRAMs on the west edge, the bin ports of P2 and P3 are 1.5 to 1.9 mm away and those of P0 and P1 0.7 to 1.2 mm, so the worst placement differs from port to port.
 
@@ -238,7 +238,7 @@ The requirements give each stream's budget in its data direction, and the return
 
 Every partition port is registered on both sides, so each partition budget is a share of one 8.333 ns cycle between the top's flop and wire and the partition's flop and wire. The partition has one budget per port, which must hold in all four placements, so it is taken from the worst of them. The first budgets give the top 5.0 ns of each cycle, since its wires run up to 1.95 mm, and leave the partition 8.333 - 5.0 - 0.25 = 3.08 ns from its pin to its port register and back. The figures measured at each placement are recorded in the runs records.
 
-The update stream from a partition to the crossbar (``lane_upd_valid`` and ``lane_upd_data``) is the one exception. At the placement farthest from the crossbar it crosses about 1.95 mm of top wire and then the crossbar's destination decode ahead of its input buffers' clock gates, and the first routed pass measured 6.83 ns on the top's side there. Its output budget is therefore 7.0 ns, which leaves the partition 8.333 - 7.0 - 0.25 = 1.08 ns from its output register to the pin; the partition launches the stream straight from that register through one port buffer, about 1.0 ns at slow. Every other partition port keeps 5.0 ns.
+The update stream from a partition to the crossbar (``lane_upd_valid`` and ``lane_upd_data``) is the one exception. At the placement farthest from the crossbar it crosses about 1.95 mm of top wire and then the crossbar input's destination decode ahead of its head and pool clock gates, and the first routed pass measured 6.83 ns on the top's side there. Its output budget is therefore 7.0 ns, which leaves the partition 8.333 - 7.0 - 0.25 = 1.08 ns from its output register to the pin; the partition launches the stream straight from that register through one port buffer, about 1.0 ns at slow. Every other partition port keeps 5.0 ns.
 
 Power
 -----
@@ -273,43 +273,41 @@ Sizes
      - 81,000 placed, 30,000 unique, 12 SRAMs
      -
 
-The first synthesis gave 20,462 logic cells per partition at a queue depth of 8, so the partition's estimate was corrected to about 20,500 cells, and the top came to 15,404 logic cells. The update-rate change (see Throughput) brought the partition to 21,578 logic cells and the top, whose 16 crossbar buffers now hold 8 entries each, to about 21,100.
+The first synthesis gave 20,462 logic cells per partition at a queue depth of 8, so the partition's estimate was corrected to about 20,500 cells, and the top came to 15,404 logic cells. The shared lane credits and the queue depth of 9 (see Throughput) bring the partition to 22,119 cells from synthesis, 20,748 of them logic cells. The top's crossbar inputs hold 4 head registers and a 23-entry pool each, and the top comes to 25,111 cells from synthesis (23,414 logic cells), within its limit of 26,000 by 889 cells, most of the growth being the pools' read multiplexers.
 
-.. list-table:: Queue depth, 8 lane credits per destination (run rate-1 of the update-rate record)
+.. list-table:: Queue depth at 24 shared lane credits (run rate-2 of the update-rate record; cells from the partition's synthesis, with buffers)
    :header-rows: 1
 
    * - Depth
-     - Partition logic cells
-     - Utilization at floorplan
+     - Partition cells
      - Workload, scene A, scene B
      - Sweep scenes below 2.5, lowest
+   * - 4
+     - 20,252
+     - 2.682, 1.658, 1.941
+     - 53, 1.628
+   * - 5
+     - 20,458
+     - 2.948, 1.973, 2.284
+     - 33, 1.913
+   * - 6
+     - 20,860
+     - 3.114, 2.164, 2.521
+     - 18, 2.141
+   * - 7
+     - 21,328
+     - 3.244, 2.409, 2.722
+     - 9, 2.336
    * - 8
-     - 20,443
-     - about 51.6%
-     - 3.058, 2.507, 2.581
-     - 13, 2.239
+     - 21,699
+     - 3.371, 2.642, 2.835
+     - 1, 2.413
    * - 9
-     - 20,689
-     - 52.8%
-     - 3.094, 2.722, 2.710
-     - 7, 2.309
-   * - 10
-     - 21,578
-     - 54.6%
-     - 3.131, 2.741, 2.734
-     - 4, 2.388
-   * - 11
-     - 21,806
-     - about 56%
-     - 3.117, 2.772, 2.742
-     - 3, 2.369
-   * - 12
-     - 22,479
-     - about 57.6%
-     - 3.150, 2.761, 2.785
-     - 4, 2.367
+     - 22,119
+     - 3.422, 2.827, 2.932
+     - 0, 2.574
 
-Depths 11 and above do not fit the outline at the start utilization, and no depth brings every sweep scene to 2.5, so the depth is 10, which leaves the fewest below 2.5 with the highest lowest figure of the depths that fit.
+Depths below 9 leave sweep scenes below 2.5, so the depth is 9.
 
 Accumulator change
 ------------------

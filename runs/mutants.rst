@@ -206,3 +206,40 @@ One new stimulus was kept. Frame 4 of ``hazards`` sends the bank pipeline model'
 The bar of 85% is still missed, and no bench run can meet it on this draw, since every survivor is equivalent in the design or changes only timing inside a documented limit.
 
 The full sign-off runs of the present tree's tops (top-rate-1 and top-eco-rate-1, see the update-rate record) drew the top's mutants on the present RTL and on its patched copy: 28 of 30 caught (93.3%) and 19 of 20 in control (95%) at both. The three survivors are 19 (``dbs_frame_ctrl`` line 73, ``lane_idle[3]`` stuck at 0), 21 (``dbs_reset_sync`` line 13, ``u_fifo2.u_read.u_link_reset_hold.stage2`` never reset) and, in control, 94 (``dbs_bank_clear`` line 75, ``scroll_accept`` inverted in bank 1 of lane 3), at lines where the first run's survivors already were. They were not applied by hand again on this draw.
+
+Survivors of the shared-credit draw (rate-2)
+--------------------------------------------
+
+The shared lane credits (24 for all four destinations, crossbar inputs with head registers and a pool, bank queues of 9) redrew the partition's mutants again. The sign-off command catches 24 of 30 (80%, bar 85%) and 17 of 20 in control logic. The survivors of the full draw are 4, 11, 19, 21, 22 and 29, and those of the control draw 96, 98 and 107. Bit positions were taken from the command's mutated netlist. Each of the six was applied by hand to a scratch copy of the RTL, in ``u_lane0`` only, and the twelve bench runs passed on every one. A running hash of every top-level output (``rd_t*``, ``safety_status``, ``cfg_tready`` and ``scan_out`` at each core edge, ``sen*_tready`` at each link edge) matched the unmutated RTL's in every run, while the internal state of partition 0 did differ for 11, 19 and 29, so those were applied as drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Verdict
+     - Why
+   * - 4, ``dbs_bank_queue`` line 104, the address compare of slot 8 inverted, bank 0
+     - Equivalent, slot 8 never filled
+     - The compare is masked by slot 8's valid bit, so it acts only with nine updates queued
+   * - 11, ``dbs_lane_grid`` line 172, ``update_valid`` stuck at 0 in ``bank_idle``
+     - Timing only, inside the Interface's limit
+     - ``frm_bank_idle`` falls in the third cycle after an update reaches the grid port instead of the second, within the 7 cycles that the Interface (Partition ports) allows
+   * - 19, ``dbs_bank_queue`` line 205, ``older_q[33]`` (slots 6 and 7) inverted while neither slot fills, bank 0
+     - Equivalent, slot 7 never filled
+     - The bit is read only while both slots hold updates, which needs eight queued
+   * - 21, ``dbs_bank_queue`` line 202, ``same_q[14]`` (slots 1 and 8) written 0 when slot 8 fills, bank 1
+     - Equivalent, slot 8 never filled
+     - Needs nine queued updates
+   * - 22, ``dbs_bank_queue`` line 119, ``older_q[35]`` (slots 7 and 8) read the same way from both sides, bank 0
+     - Equivalent, slots 7 and 8 never filled
+     - Needs nine queued updates
+   * - 29, ``dbs_bank`` line 282, ``issue_skip_read`` stuck at 0 in ``port_enable``, bank 1
+     - Equivalent, unused reads
+     - A follower also reads its word in a cycle in which the port would stay idle. The capture register loads that word, but the follower merges from the merge register, and the next read reloads the capture register first. Readouts run only with every bank idle
+   * - 96, 98 and 107 (control)
+     - Equivalent
+     - 96 is the same-word bit of slots 4 and 8 in bank 1, so it needs slot 8. 98 and 107 are as in the draws above
+
+The occupancy argument of the draws above gives 9 - 2 = 7 updates at most in either bank at depth 9, so slots 7 and 8 never take one. Over the twelve runs a probe saw at most 7 updates in bank 0 and 6 in bank 1. A scratch harness of one crossbar output and the partition's grid, fed by four random lanes with bank bias and W X W patterns, reached the same figures over 30 million cycles, and at depth 10 it reached 8 and 7, the bound there, so the harness does reach the bound when there is one. No formal proof of the bound was made.
+
+No input sequence that the Interface allows can reach any of the six, so no stimulus was added, and ``signoff run signoff/dbs_lane.toml --only design,bench,coverage,mutants`` gave 24 of 30 before and after the analysis (lines 99.44%, branches 98.66%, bench runs 33.0 s together).

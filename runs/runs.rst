@@ -536,3 +536,13 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0
      - 806,938
      - c3dccf1
+   * - lane-rate-4
+     - ``dbs_lane``
+     - shared lane credits (24) and queue depth 9; routed in one flow run, full sign-off run: SIGNOFF OPEN, 28 checks passed, mutants open (24 of 30); then a run with ``--record``
+     - +0.270 (func output ``lane_upd_data[26]``, sign-off); setup +1.024
+     - 0
+     - +0.171 slow, +0.043 fast (sign-off)
+     - 0
+     - 0
+     - 431,560
+     - 5c2f69b

@@ -180,3 +180,100 @@ Cost
 ----
 
 The top's 16 crossbar buffers grow from 4 to 8 entries, about 1,900 flops. Sign-off's synthesis count takes the top from 15,399 to 21,205 logic cells (22,840 with buffers; limit 26,000) and the partition from 20,462 to 21,578 (23,059 with buffers; limit 34,000), most of the partition's growth in the two bank queues (sign-off runs of top-rate-1 and lane-rate-3, against release 1.1's). The top's new flops go on its core-domain chains 16 to 19, which are now 1,621 to 1,624 flops long, so the longest chain, and with it the shift length, rises from 1,136 to 1,624 flops (``make scan-shift-top``, top-rate-1). The top's standard-cell area grows from 578,638 to 806,254 um², and its power at the workload from 130.1 to 143.3 mW.
+
+Shared lane credits (run rate-2)
+--------------------------------
+
+The fourth attempt goes to the cause named above: storage that a lane's four destinations share. Each lane now holds one counter of 24 credits for all four partitions, and a pulse on any ``lane_upd_credit`` bit returns one. At the top each lane's crossbar input has a head register per destination, which that destination's output reads as before, and a pool of 23 entries that the four destinations share (``rtl/dbs_xbar_input.sv``, which replaces the 16 buffers). An arriving update goes straight into its head when the head is empty or read in that cycle, so the 5-cycle path without contention is unchanged, and into the pool otherwise. The pool refills one free head a cycle. Updates may overtake each other inside a lane's input, which the grid allows because increments are unsigned. The partition's ports do not change, only the meaning of its credit pulses.
+
+The first evaluation, at depth 10, compared 16, 20, 24 and 32 credits (``scripts/choose_queue_depth.sh``, with the top synthesized by its own flow for each). 20 credits and more brought every sweep car to 2.5. 32 credits took the top to 29,038 cells, over its limit of 26,000, so the design keeps 24.
+
+.. list-table:: Credits at depth 10, first evaluation (cells from synthesis, with buffers)
+   :header-rows: 1
+
+   * - Credits
+     - Top cells
+     - Partition cells
+     - Workload, scene A, scene B
+     - Sweep below 2.5, lowest
+   * - 8 per destination (run rate-1)
+     - 22,840
+     - 23,059
+     - 3.131, 2.741, 2.734
+     - 4, 2.388
+   * - 16 shared
+     - 20,951
+     - 22,797
+     - 3.272, 2.837, 2.857
+     - 2, 2.487
+   * - 20 shared
+     - 23,392
+     - 22,926
+     - 3.380, 2.844, 2.957
+     - 0, 2.541
+   * - 24 shared
+     - 25,127
+     - 22,717
+     - 3.464, 2.969, 2.962
+     - 0, 2.559
+   * - 32 shared
+     - 29,038
+     - 22,927
+     - 3.551, 2.910, 3.033
+     - 0, 2.610
+
+With the lanes no longer limiting, the specification's depth rule was applied again at 24 credits. Depth 9 was the smallest at which every scene passed, and a review of the change then found one fault in the refill. The destination to refill is chosen from registers only, and when the arriving update took the chosen head the refill was dropped without moving the turn on. A lane sending a long run of updates to one partition then chose that partition every cycle and kept its other heads from their pool entries while their outputs idled. The turn now moves past the chosen destination whether the refill completes or not. Run rate-2 measured every depth from 4 to 9 again on the mended RTL.
+
+.. list-table:: Run rate-2, 24 shared credits (partition cells from synthesis, with buffers)
+   :header-rows: 1
+
+   * - Depth
+     - Partition cells
+     - Workload, scene A, scene B
+     - Sweep below 2.5, lowest
+   * - 4
+     - 20,252
+     - 2.682, 1.658, 1.941
+     - 53, 1.628
+   * - 5
+     - 20,458
+     - 2.948, 1.973, 2.284
+     - 33, 1.913
+   * - 6
+     - 20,860
+     - 3.114, 2.164, 2.521
+     - 18, 2.141
+   * - 7
+     - 21,328
+     - 3.244, 2.409, 2.722
+     - 9, 2.336
+   * - 8
+     - 21,699
+     - 3.371, 2.642, 2.835
+     - 1, 2.413
+   * - 9 (kept)
+     - 22,119
+     - 3.422, 2.827, 2.932
+     - 0, 2.574
+
+The sweep's last lines at depth 9::
+
+   lowest 2.574 (scene_056), 0 of 64 scenes below 2.5 updates per cycle
+   RATE SCENES PASS
+
+The top synthesizes to 25,111 cells (23,414 logic cells, 6,465 flops against 7,077 before), within its limit by 889 cells. Most of the growth is the pools' read multiplexers. The partition comes to 22,119 cells and its fixed outline's utilization at floorplan falls from 54.6% to 52.8%.
+
+Counters on scene 10 at depth 10 and 24 credits (a scratch copy of the RTL, not committed, before the refill was mended) show each lane waiting for a credit in 10 to 36% of the frame's 25,610 cycles, its pool averaging 8.5 to 16.7 updates and full at times in every lane, and each crossbar output idle in 28 to 42% of the cycles. What still limits such a scene is a lane whose pool has filled with one busy partition's updates. Under contention an update now waits much longer in the top. The longest contended latency in the workload run rose from 40 cycles to 585 at 24 credits (measured before the mend).
+
+Checks on the present RTL (depth 9, mended refill): the sign-off command's design, bench and coverage checks passed at both levels (the partition's in its full sign-off run below, the top's in run MUTTOP), ``scripts/update_latency.sh`` passed (longest latency without contention 5 cycles, with contention 555 in the workload run and 211 in the random run), and the four-state reset run (``scripts/xprop_reset.sh``) passed with 0 unknown samples. In the first evaluation (depth 10, before the mend) the crossbar input's assertions (no update reaches a full pool, never more than 24 updates of a lane in the top) held in every bench run and in the three slowest cars when built with Verilator's ``--assert``, and a scratch copy with a pool of 4 entries fired the first. Those ``--assert`` runs were not repeated on the present RTL. The sign-off command builds its bench without ``--assert``, so its runs do not evaluate the assertions.
+
+Partition layout of the shared credits (run lane-rate-4)
+--------------------------------------------------------
+
+The partition of this RTL went through its flow in one call (``make dbs_lane-abstract``, commit 5c2f69b; the later mend of the refill changes only the top) with its outline fixed, at 52.8% utilization at floorplan. The floorplan check passed. Its full sign-off run ended SIGNOFF OPEN: 28 checks passed, and only the mutant bar is open (24 of 30, see the mutants record). Every timing item passes: setup +1.024 ns at slow (``grid_upd_data[10]`` into its port register), output setup +0.270 ns (``lane_upd_data[26]`` against its 7.0 ns budget), hold +0.171 ns at slow and +0.043 ns at fast, output hold +0.130 ns at fast. 0 DRC and 0 router violations, LVS clean, IR drop 0.051%, 25.5 mW, cell area 431,560 um² (447,669 on lane-rate-3). Its ``record`` check failed on the figures that the change moved (synthesized cells 22,119 against 23,059, cell area, endpoints, wire length and the bench figure 3.422 against 3.131), so the run was repeated with ``--record`` and ``runs/signoff.csv`` carries its rows.
+
+The project's own checks on lane-rate-4: ``make scan-shift-lane`` (four chains of 766, 766, 766 and 764 flops, each pattern out after exactly its length) and ``make merge-slack`` (+2.685 ns, bank 1, on sign-off's netlist and parasitics) passed. The picture is ``runs/dbs_lane-shared-layout.png``.
+
+Sign-off's summary line of the first run::
+
+   SIGNOFF FAIL dbs_lane (not signed off): 28 passed; failed: record; open: mutants; not applicable: frozen, rebuilt, levels, faults

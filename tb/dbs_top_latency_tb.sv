@@ -76,9 +76,11 @@ module dbs_top_latency_tb;
 
   // Latency counts the edges from the one that loads the lane's output register
   // to the one that writes the queue slot, so the uncontended path is 4 to bank 0
-  // and 5 to bank 1. Updates are paired by value, oldest first, which is exact
-  // for one lane's updates to one partition because its crossbar buffer keeps
-  // their order.
+  // and 5 to bank 1. Updates are paired by value, oldest first. A lane's updates
+  // for one partition can overtake each other in its crossbar input only after
+  // their head there has waited for the output, and that marks the partition
+  // contended until nothing is on its way to it, so pairing two equal updates
+  // the wrong way round can only move the contended figure.
   always @(posedge bench.clk) begin
     edges++;
 
