@@ -1,18 +1,18 @@
 name,figure,value
-dbs_lane,bench_updates_per_cycle,3.131
-dbs_lane,cell_area_um2,447669
+dbs_lane,bench_updates_per_cycle,3.422
+dbs_lane,cell_area_um2,431560
 dbs_lane,core_area_um2,991234
 dbs_lane,die_area_um2,1.04031e+06
-dbs_lane,excepted_endpoints,3658
+dbs_lane,excepted_endpoints,3542
 dbs_lane,exceptions,6
-dbs_lane,hold_slack_ns,0.031901
+dbs_lane,hold_slack_ns,0.042833
 dbs_lane,max_delays_ns,58.333
 dbs_lane,period_ns,8.333
-dbs_lane,power_mw,25.3163
-dbs_lane,setup_slack_ns,0.146362
-dbs_lane,synth_cells,23059
-dbs_lane,timed_endpoints,17213
-dbs_lane,wire_length_um,1.15411e+06
+dbs_lane,power_mw,25.5422
+dbs_lane,setup_slack_ns,0.27002
+dbs_lane,synth_cells,22119
+dbs_lane,timed_endpoints,16645
+dbs_lane,wire_length_um,1.12998e+06
 dbs_lane_eco,bench_updates_per_cycle,3.183
 dbs_lane_eco,cell_area_um2,451007
 dbs_lane_eco,core_area_um2,991234

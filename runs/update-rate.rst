@@ -265,7 +265,7 @@ The top synthesizes to 25,111 cells (23,414 logic cells, 6,465 flops against 7,0
 
 Counters on scene 10 at depth 10 and 24 credits (a scratch copy of the RTL, not committed, before the refill was mended) show each lane waiting for a credit in 10 to 36% of the frame's 25,610 cycles, its pool averaging 8.5 to 16.7 updates and full at times in every lane, and each crossbar output idle in 28 to 42% of the cycles. What still limits such a scene is a lane whose pool has filled with one busy partition's updates. Under contention an update now waits much longer in the top. The longest contended latency in the workload run rose from 40 cycles to 585 at 24 credits (measured before the mend).
 
-Checks on the present RTL (depth 9, mended refill): the sign-off command's design, bench and coverage checks passed at both levels (the partition's in its full sign-off run below, the top's in run MUTTOP), ``scripts/update_latency.sh`` passed (longest latency without contention 5 cycles, with contention 555 in the workload run and 211 in the random run), and the four-state reset run (``scripts/xprop_reset.sh``) passed with 0 unknown samples. In the first evaluation (depth 10, before the mend) the crossbar input's assertions (no update reaches a full pool, never more than 24 updates of a lane in the top) held in every bench run and in the three slowest cars when built with Verilator's ``--assert``, and a scratch copy with a pool of 4 entries fired the first. Those ``--assert`` runs were not repeated on the present RTL. The sign-off command builds its bench without ``--assert``, so its runs do not evaluate the assertions.
+Checks on the present RTL (depth 9, mended refill): the sign-off command's design, bench and coverage checks passed at both levels (the partition's in its full sign-off run below, the top's in its own run of those checks and the mutants, which caught 28 of 30 and 18 of 20 in control), ``scripts/update_latency.sh`` passed (longest latency without contention 5 cycles, with contention 555 in the workload run and 211 in the random run), and the four-state reset run (``scripts/xprop_reset.sh``) passed with 0 unknown samples. In the first evaluation (depth 10, before the mend) the crossbar input's assertions (no update reaches a full pool, never more than 24 updates of a lane in the top) held in every bench run and in the three slowest cars when built with Verilator's ``--assert``, and a scratch copy with a pool of 4 entries fired the first. Those ``--assert`` runs were not repeated on the present RTL. The sign-off command builds its bench without ``--assert``, so its runs do not evaluate the assertions.
 
 Partition layout of the shared credits (run lane-rate-4)
 --------------------------------------------------------
@@ -274,6 +274,9 @@ The partition of this RTL went through its flow in one call (``make dbs_lane-abs
 
 The project's own checks on lane-rate-4: ``make scan-shift-lane`` (four chains of 766, 766, 766 and 764 flops, each pattern out after exactly its length) and ``make merge-slack`` (+2.685 ns, bank 1, on sign-off's netlist and parasitics) passed. The picture is ``runs/dbs_lane-shared-layout.png``.
 
-Sign-off's summary line of the first run::
+Sign-off's summary lines of the first run and of the run with ``--record``::
 
    SIGNOFF FAIL dbs_lane (not signed off): 28 passed; failed: record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN dbs_lane (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's stricter antenna deck found 0 markers on lane-rate-4's GDS (``make antenna-strict-lane``).
