@@ -24,7 +24,10 @@ source $::env(TOP_FLOW_DIR)/antenna.tcl
 # cell, a macro's halo or a blockage is moved to the nearest row point to the
 # driver of its input net, the cells are legalized again with the detailed
 # placement stage's reach (TOP_REPAIR_PLACEMENT_ARGS, from
-# DETAIL_PLACEMENT_ARGS), and check_placement must then find nothing.
+# DETAIL_PLACEMENT_ARGS), and check_placement must then find nothing. The
+# stage's own legalization after the repair gets the same mend: on the shared
+# credits' top it failed there (DPL-0036 on wire26012) with no failure inside
+# repair_design.
 proc ::box_of {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -141,6 +144,7 @@ if {[info commands ::orfs_repair_design] eq ""} {
     foreach inst [[ord::get_db_block] getInsts] {
       dict set before [$inst getName] 1
     }
+    set ::repair_design_before $before
     if {[catch {uplevel 1 [list ::orfs_repair_design {*}$args]} message options]} {
       if {![string match *DPL-0036* $message]} {
         return -options $options $message
@@ -152,3 +156,19 @@ if {[info commands ::orfs_repair_design] eq ""} {
     }
   }
 }
+
+if {[info commands ::orfs_detailed_placement] eq ""} {
+  rename ::detailed_placement ::orfs_detailed_placement
+  proc ::detailed_placement {args} {
+    if {[catch {uplevel 1 [list ::orfs_detailed_placement {*}$args]} message options]} {
+      if {![string match *DPL-0036* $message] || ![info exists ::repair_design_before]} {
+        return -options $options $message
+      }
+      puts "detailed_placement: legalization after repair_design failed (DPL-0036)"
+      puts "detailed_placement: [repair_cells_to_drivers $::repair_design_before] cells moved"
+      ::orfs_detailed_placement {*}$::env(TOP_REPAIR_PLACEMENT_ARGS)
+      check_placement -verbose
+    }
+  }
+}
+
