@@ -546,3 +546,24 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0
      - 431,560
      - 5c2f69b
+   * - eco-rate-2
+     - ``dbs_lane_eco``
+     - the accumulator change on lane-rate-4 (repair round restores frozen masters before legalization); full sign-off run with ``--record``: SIGNOFF OPEN, 29 checks passed, mutants open (24 of 30); frozen check clean
+     - +0.265 (func output ``lane_upd_data[26]``, sign-off); setup +0.560
+     - 0
+     - +0.171 slow, +0.045 fast (sign-off)
+     - 0
+     - 0
+     - 435,051
+     - 511110e
+   * - top-rate-3
+     - ``dbs_top``
+     - on lane-rate-4's views: tree stage done (setup -0.082 on the estimate, 25 endpoints); global route stopped on DPL-0036 (wire26012), mended in ca9276a; run again, no overflow, but setup repair from -1.218 stalled at -0.509 after 3,458 iterations on the lane data into the crossbar inputs' head registers, stopped as not converging
+     - -0.509 (global route estimate, repair stopped)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ca9276a
+

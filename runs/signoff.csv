@@ -13,20 +13,20 @@ dbs_lane,setup_slack_ns,0.27002
 dbs_lane,synth_cells,22119
 dbs_lane,timed_endpoints,16645
 dbs_lane,wire_length_um,1.12998e+06
-dbs_lane_eco,bench_updates_per_cycle,3.183
-dbs_lane_eco,cell_area_um2,451007
+dbs_lane_eco,bench_updates_per_cycle,3.395
+dbs_lane_eco,cell_area_um2,435051
 dbs_lane_eco,core_area_um2,991234
 dbs_lane_eco,die_area_um2,1.04031e+06
-dbs_lane_eco,excepted_endpoints,3690
+dbs_lane_eco,excepted_endpoints,3574
 dbs_lane_eco,exceptions,6
-dbs_lane_eco,hold_slack_ns,0.033759
+dbs_lane_eco,hold_slack_ns,0.044553
 dbs_lane_eco,max_delays_ns,58.333
 dbs_lane_eco,period_ns,8.333
-dbs_lane_eco,power_mw,25.3595
-dbs_lane_eco,setup_slack_ns,0.150638
-dbs_lane_eco,synth_cells,23090
-dbs_lane_eco,timed_endpoints,17311
-dbs_lane_eco,wire_length_um,1.20842e+06
+dbs_lane_eco,power_mw,25.5879
+dbs_lane_eco,setup_slack_ns,0.264856
+dbs_lane_eco,synth_cells,22196
+dbs_lane_eco,timed_endpoints,16743
+dbs_lane_eco,wire_length_um,1.18774e+06
 dbs_top,bench_updates_per_cycle,3.131
 dbs_top,cell_area_um2,806938
 dbs_top,core_area_um2,1.16331e+07

@@ -280,3 +280,38 @@ Sign-off's summary lines of the first run and of the run with ``--record``::
    SIGNOFF OPEN dbs_lane (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
 The project's stricter antenna deck found 0 markers on lane-rate-4's GDS (``make antenna-strict-lane``).
+
+Accumulator change on lane-rate-4 (run eco-rate-2)
+--------------------------------------------------
+
+``make dbs_lane_eco-views`` stopped in the ECO's repair round with DPL-0033. Repair had sized the frozen cell ``fanout7847`` from ``sg13g2_buf_1`` to ``sg13g2_buf_2``, legalization kept every frozen cell locked, so the larger master stayed over its neighbour ``_36104_``, and the round restored frozen masters only after the placement check. The round now restores them before legalization (``flow/dbs_lane_eco/repair.tcl``, commit 511110e), and the same target then completed::
+
+   ECO: repair sized the frozen cell fanout7847 to sg13g2_buf_2; it is sg13g2_buf_1 again
+   ECO: 1 frozen cells sized by repair and restored
+
+The change added 332 cells (``runs/dbs_lane_eco-shared-layout.png`` marks them in red). Its sign-off run with ``--record`` ended SIGNOFF OPEN: 29 checks passed, only the mutant bar open (24 of 30, the frozen partition's six survivors). Setup +0.560 ns at slow (``u_config.ceiling[15]`` into bank 0's ``read_increment[13]``), output setup +0.265 ns (``lane_upd_data[26]``), hold +0.171 ns at slow and +0.045 ns at fast, output hold +0.132 ns at fast. The frozen check found no change of outline, pins, pin order, ports or placement. 0 DRC, LVS clean, IR drop 0.051%, 25.6 mW, and 3.395 updates per core cycle as the bench figure with a ceiling of 7000. ``make eco-merge-slack`` (+2.674 ns) and the scan shift of its database (chain 1 is 782 flops with the ceiling flops) passed.
+
+Sign-off's summary line::
+
+   SIGNOFF OPEN dbs_lane_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+Top of the shared credits
+-------------------------
+
+``make dbs_top-repair`` started on lane-rate-4's views in the working build. Its tree stage took 72 minutes and ended with setup at -0.082 ns on the estimate, on 25 endpoints, the worst the enable of a head register's clock gate in lane 3's crossbar input (``u_xbar.g_lane[3].u_input.g_head[0].u_gate``), where the late lane data steers which head takes the update. Global routing then found no overflow, but the stage stopped in its own legalization after repair_design::
+
+   [INFO DPL-0035]  wire26012
+   [ERROR DPL-0036] Detailed placement failed.
+   Error: global_route.tcl, 121 DPL-0036
+
+The stage's hook already moved the buffers of a failed legalization inside repair_design beside their drivers (wire21707 on top-rate-1), but this time repair_design itself passed and the stage's next ``detailed_placement`` failed. That call now gets the same mend (``flow/dbs_top/global_route.tcl``, commit ca9276a), and the stage ran again from the tree stage's database. Global routing found no overflow, and the mended legalization moved wire26012, which stood on no row inside the west arm's partition area, beside its driver::
+
+   repair_design: wire26012 at (1596.96, 2048.76), no row, moved beside its driver place23052/X at (757.44, 2090.34)
+
+The stage's setup repair then started at -1.218 ns on 508 endpoints, every one the lane data into a crossbar input's head register, and after 30 minutes and 3,458 iterations still stood at -0.509 ns, so the run was stopped as not converging::
+
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.218 |      -92.0 |     -386.9 |    508 | u_xbar.g_lane\[3\].u_input.g_head\[1\].value\[6\]
+       3458* |     178 |    1117 |      436 |      0 |   796 |    +0.1% |   -0.509 |      -17.6 |      -87.9 |    508 | u_xbar.g_lane\[2\].u_input.g_head\[0\].value\[13\]
+
+The 16 buffers took the lane data straight into each entry's register through its own clock gate, with no multiplexer. A head register now takes the lane data or the pool's refill through a 2:1 multiplexer whose select is decoded from the same late data, on a path that used 6.83 ns of the update stream's 7.0 ns on the top's side in the first routed pass. The top of this RTL is therefore neither routed nor signed off, and the top's figures elsewhere still come from commit 3232bdf. Keeping the lane data's path as it was, with a register per head that only the lane writes and one that only the pool refills, chosen after the registers, has not been tried. The tree stage's database of this run is kept in the working build.
+

@@ -4,55 +4,51 @@ Djembe-DBS is the Doppler beam sharpening grid processor of a zonal radar SoC. I
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, packets and registers in [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), what the chip integrator receives in [doc/integration.rst](doc/integration.rst), and the repository, its make targets, the outline and the project's stand-in checks in [doc/project.rst](doc/project.rst).
 
-<img src="runs/dbs_top-rate-layout.png" alt="Top level routed (run top-rate-2, the present tree): the L around the notch, partitions P0 and P1 in the west arm, P2 and P3 in the south arm, staging SRAMs on the west edge of the elbow" width="420">
+<img src="runs/dbs_top-rate-layout.png" alt="Top level routed (run top-rate-2, commit 3232bdf, the last top laid out): the L around the notch, partitions P0 and P1 in the west arm, P2 and P3 in the south arm, staging SRAMs on the west edge of the elbow" width="420">
 
 ## Status
 
 **Release 1.1 (commit 56bed5e) is the signed-off release; the previous release is 1.0 (commit 8fcfa3d).** Its `make signoff`, one call in a clean clone on an empty build folder with nothing pulled, ran 32 steps in 6 h 48 min with none failing, gave SIGNOFF PASS and passed the release bars at all four levels; its record is `runs/release-1.1.rst`.
 
-**The RTL has changed since release 1.1, and the present tree is not signed off.** The update rate with every bin passing was measured on the workload alone, and four-radar scenes fell below 2.5 updates per cycle. Each lane now holds 8 credits per destination against crossbar buffers of 8 entries, and the bank queues hold 10 updates (`runs/update-rate.rst`). The scenes of the testbench now reach 2.5, but 4 of the 64 cars of `make rate-scenes` stay below it, down to 2.388, so **the update-rate target is not met** and stands in `signoff/pending` as `update-rate-scenes` after three attempts.
+**The RTL has changed since release 1.1, and the present tree is not signed off.** With every bin passing, four-radar scenes fell below 2.5 updates per cycle, because a lane stalled whole at its first update for a busy partition. Each lane now holds 24 update credits that its four destination partitions share, the crossbar gives each lane an input with a head register per partition and a 23-entry pool that the partitions share, and the bank queues hold 9 updates (`runs/update-rate.rst`, run rate-2). The workload, scenes A and B and all 64 cars of `make rate-scenes` now reach 2.5 (lowest 2.574), so the update-rate target is met on the RTL.
 
-All four levels of this tree have been laid out and taken through the full sign-off run, step by step in the working build (runs lane-rate-3 and eco-rate-1 in `runs/update-rate.rst`, top-rate-2 and top-eco-rate-2 in `runs/top-clock-spread.rst`). Every sign-off check passes at every level but one: the partition's mutant draw changed with the RTL and catches 25 of 30 (85% needed), on the frozen and on the changed partition alike. So `dbs_lane` (28 checks passed) and `dbs_lane_eco` (29) are **SIGNOFF OPEN**, and `dbs_top` (29 passed) and `dbs_top_eco` (30 passed) are **SIGNOFF OPEN** on their `levels` check alone, which needs a signed-off partition. The project's own checks passed at every level: floorplan, scan shift, the stricter antenna deck, merge slack, and flat timing at both corners, whose thinnest figures are setup +0.001 ns at slow (a top path that the top's sign-off reads at +0.110 ns) and hold +0.005 ns at fast. The top's repair rounds now also balance its own clock on the sign-off parasitics, and its own flops and clock gates spread over 0.395 ns at slow, within the 0.4 ns target (release 1.1: 0.460 ns). The hand-off views of both pairs were written and checked, and the Integration notes describe this tree. A `make signoff` of this tree, one call from an empty build folder, has not been run, and no release bar has been run on it. The top's repair rounds of top-rate-2 were resumed by hand after the second round broke, so `make dbs_top-repair` in one call at the present commit has not been run either. Also open, each in `signoff/pending` with its figure and cause: the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case.
+The partition of this RTL has been laid out (run lane-rate-4) and passes every sign-off check but the mutant bar: its draw catches 24 of 30 (85% needed), and no input that the Interface allows can reach the six survivors (`runs/mutants.rst`), so `dbs_lane` is **SIGNOFF OPEN**. The accumulator change was rebuilt on it by its scripted ECO (run eco-rate-2), and `dbs_lane_eco` is **SIGNOFF OPEN** on the same mutant bar alone, with its frozen check clean. **The top of this RTL has not been laid out yet.** Its flow on lane-rate-4's views finished the clock tree stage, but at global route the lane data into the crossbar inputs' new head registers missed setup by 1.2 ns on the estimate, and the repair stalled at -0.51 ns, so that run was stopped (run top-rate-3 in `runs/update-rate.rst`). So the top-level rows below, flat timing, the hand-off views and the Integration notes still describe the layout of commit 3232bdf (runs top-rate-2 and top-eco-rate-2, with 8 lane credits per destination and queues of 10), whose four levels were SIGNOFF OPEN on the partition's mutant bar alone. A `make signoff` of this tree has not been run, nor any release bar. Also open, each in `signoff/pending` with its figure and cause: the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case.
 
-The accumulator change's scripted ECO runs unchanged on this tree's layout, and no ECO or metal change script is left in the tree that the layout no longer needs.
+The accumulator change's scripted ECO runs on this tree's partition with one change to its repair round (a frozen cell that repair sized is restored before legalization), and no ECO or metal change script is left in the tree that the layout no longer needs.
 
 ## Targets and results
 
-Every figure names its run: lane-rate-3, top-rate-2, eco-rate-1 and top-eco-rate-2 are the present tree's layout runs in the working build, with the full sign-off run and the project's own checks of each (`runs/update-rate.rst`, `runs/top-clock-spread.rst`); "rate-1" is that record's bench run on the present RTL; "release run" is the `make signoff` of release 1.1 (commit 56bed5e), whose rows describe release 1.1's design, not the present tree. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
+Every figure names its run. lane-rate-4 and eco-rate-2 are this RTL's partition runs in the working build, with the full sign-off run and the project's own checks of each, and rate-2 is the update-rate record's bench and sweep run on this RTL (`runs/update-rate.rst`). top-rate-2 and top-eco-rate-2 are the top runs of commit 3232bdf, on the previous partition (lane-rate-3, 8 credits per destination, queues of 10), and are marked "previous RTL". "release run" is the `make signoff` of release 1.1 (commit 56bed5e). Placement figures use ideal clocks and estimated parasitics, so they are estimates.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; the mutant bar open (25 of 30) | lane-rate-3 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; open only `levels` (the partition's verdict) | top-rate-2 |
-| Changed partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, the mutant bar open (25 of 30), every other check passed; setup +0.411 ns at slow, output setup +0.151 ns (the frozen update port's budget) | eco-rate-1 |
-| Changed partition outline and pins | unchanged | unchanged: outline, pins, pin order, ports and placement of every frozen cell (frozen check passed); 271 cells added | eco-rate-1 |
-| Merge-stage setup slack, changed partition, slow | at least 0 | +2.205 ns | `make eco-merge-slack`, eco-rate-1 |
-| Updates per core cycle with a ceiling of 7000 | at least 2.5 | 3.183 (sign-off's bench figure on the patched sources) | top-eco-rate-2 |
-| Top on the changed partition | SIGNOFF PASS | SIGNOFF OPEN, 30 checks passed; open only `levels`; setup +0.110 ns, hold +0.081 ns fast; no cell of the top changed (frozen check passed) | top-eco-rate-2 |
-| Flat timing with the changed partition | 8.333 ns at slow, hold 0 at both corners | setup +0.001 ns and hold +0.117 ns at slow, hold +0.005 ns at fast (passed); level means within 0.042 ns at slow and 0.057 ns at fast | `make flat-timing-eco`, top-eco-rate-2 |
-| Core clock, setup at slow, partition (routed, extracted) | 8.333 ns | +0.146 ns WNS func (`lane_upd_valid`, the update port's 7.0 ns budget); +0.605 ns inside | lane-rate-3 |
-| Hold, partition, slow and fast | 0 | +0.146 ns, +0.032 ns | lane-rate-3 |
-| Core clock, setup at slow, top (routed, extracted) | 8.333 ns | +0.110 ns WNS func | top-rate-2 |
-| Hold, top, slow and fast | 0 | +0.199 ns, +0.081 ns | top-rate-2 |
-| Slew, capacitance and fanout, top | Liberty and SDC limits | 0 pins over | top-rate-2 |
-| Flat timing across both levels, slow | 8.333 ns, hold 0 | setup +0.001 ns (a top path, +0.110 ns in the top's sign-off; not traced), hold +0.116 ns (passed) | `make flat-timing`, top-rate-2 |
-| Flat timing across both levels, fast | hold 0 | hold +0.005 ns (passed), inside `u_lane0`; partition edges +0.091 ns at worst | `make flat-timing`, top-rate-2 |
-| Clock `clk` across levels, slow and fast | level means within about 0.1 ns | top flops' mean 3.698 ns, partitions' 3.653 to 3.696 ns, within 0.044 ns at slow; 0.056 ns at fast | `make flat-timing`, top-rate-2 |
-| Top's own `clk` flops and gates, sign-off parasitics (`scripts/clock_arrivals.tcl`) | spread at most 0.4 ns | 0.395 ns (3.515 to 3.910; top-rate-1 0.695 ns, release 1.1 0.460 ns) | top-rate-2 |
-| Merge-stage setup slack, partition, slow | at least 1.5 ns | +2.203 ns | `make merge-slack`, lane-rate-3 |
-| SRAM clock lead over its flops, slow | 0.6 to 0.8 ns | staging SRAM ports 0.629 to 0.750 ns; bank SRAMs 0.714 and 0.729 ns | tree stage reports, top-rate-1 (the tree stage of top-rate-2) and lane-rate-3 |
-| Port register skew, clock skew at the top, slow | sign-off limits | 0.256 ns, 0.377 ns (passed) | top-rate-2 |
-| Static IR drop | 1.5% per rail at each level | partition 0.043% at 25.3 mW; top 0.313% at 143.5 mW | lane-rate-3, top-rate-2 |
-| Antenna, stricter deck (own check) | ratio 200 | 0 markers on the partition, the top and the top on the changed partition | `make antenna-strict-lane`, `make antenna-strict-top`, `make antenna-strict-top-eco`, lane-rate-3, top-rate-2, top-eco-rate-2 |
-| Updates per core cycle, every bin passing | at least 2.5 on every rate scene | workload 3.131, scenes A 2.741 and B 2.734 (release 1.1: 2.773, 2.432, 2.358); 4 of 64 sweep cars below 2.5, lowest 2.388 (34, 2.136), **missed** | bench workload and hotspot runs and `make rate-scenes`, rate-1 |
-| Update latency without contention | 5 core cycles | 4 and 5, longest 5 over 1,568 (workload) and 2,059 (random) updates | `scripts/update_latency.sh` on the present RTL |
-| Partition cells | 17,000 estimated, 34,000 limit | 21,578 logic cells (23,059 with buffers) | lane-rate-3 sign-off synthesis count |
-| Top cells | 13,000 estimated, 26,000 limit | 21,205 logic cells (22,840 with buffers) | top-rate-2 sign-off synthesis count |
-| Update queue depth | 4 to 16, planned 8 | 10 (8 in release 1.1) | update-rate record |
-| RTL line and branch coverage | 90% | partition 99.4% lines, 98.7% branches; top 99.5% lines, 98.9% branches | lane-rate-3, top-rate-2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 83.3% and 85.0% (**open**); top 93.3% and 95.0% (passed); survivors listed in the mutants record | lane-rate-3, top-rate-2 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; the mutant bar open (24 of 30) | lane-rate-4 |
+| Top sign-off | SIGNOFF PASS | not laid out on this RTL; previous RTL: SIGNOFF OPEN, 29 checks passed, open only `levels` | top-rate-2 (previous RTL) |
+| Changed partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; the mutant bar open (24 of 30); setup +0.560 ns at slow, output setup +0.265 ns (the update port's budget), hold +0.045 ns at fast | eco-rate-2 |
+| Changed partition outline and pins | unchanged | unchanged: outline, pins, pin order, ports and placement of every frozen cell (frozen check passed); 332 cells added | eco-rate-2 |
+| Merge-stage setup slack, changed partition, slow | at least 0 | +2.674 ns | `make eco-merge-slack`, eco-rate-2 |
+| Updates per core cycle with a ceiling of 7000 | at least 2.5 | 3.395 (sign-off's bench figure on the patched sources) | eco-rate-2 |
+| Top on the changed partition | SIGNOFF PASS | not laid out on this RTL; previous RTL: SIGNOFF OPEN, 30 checks passed, open only `levels` | top-eco-rate-2 (previous RTL) |
+| Flat timing with the changed partition | 8.333 ns at slow, hold 0 at both corners | previous RTL: setup +0.001 ns and hold +0.117 ns at slow, hold +0.005 ns at fast | `make flat-timing-eco`, top-eco-rate-2 (previous RTL) |
+| Core clock, setup at slow, partition (routed, extracted) | 8.333 ns | +0.270 ns WNS func (`lane_upd_data[26]`, the update port's 7.0 ns budget); +1.024 ns from inputs and inside | lane-rate-4 |
+| Hold, partition, slow and fast | 0 | +0.171 ns, +0.043 ns; output hold +0.130 ns at fast | lane-rate-4 |
+| Core clock, setup at slow, top (routed, extracted) | 8.333 ns | previous RTL: +0.110 ns WNS func | top-rate-2 (previous RTL) |
+| Hold, top, slow and fast | 0 | previous RTL: +0.199 ns, +0.081 ns | top-rate-2 (previous RTL) |
+| Flat timing across both levels, slow and fast | 8.333 ns, hold 0 | previous RTL: setup +0.001 ns (a top path into `u_xbar.empty`, +0.110 ns in the top's sign-off; not traced), hold +0.116 ns at slow, +0.005 ns at fast | `make flat-timing`, top-rate-2 (previous RTL) |
+| Clock `clk` across levels, slow and fast | level means within about 0.1 ns | previous RTL: within 0.044 ns at slow, 0.056 ns at fast | `make flat-timing`, top-rate-2 (previous RTL) |
+| Top's own `clk` flops and gates, sign-off parasitics (`scripts/clock_arrivals.tcl`) | spread at most 0.4 ns | previous RTL: 0.395 ns (3.515 to 3.910) | top-rate-2 (previous RTL) |
+| Merge-stage setup slack, partition, slow | at least 1.5 ns | +2.685 ns | `make merge-slack`, lane-rate-4 |
+| Static IR drop | 1.5% per rail at each level | partition 0.051% at 25.5 mW; top (previous RTL) 0.313% at 143.5 mW | lane-rate-4, top-rate-2 |
+| Antenna, stricter deck (own check) | ratio 200 | 0 markers on the partition; previous RTL: 0 markers on the top and the top on the changed partition | `make antenna-strict-lane`, lane-rate-4; top-rate-2, top-eco-rate-2 |
+| Updates per core cycle, every bin passing | at least 2.5 on every rate scene | workload 3.422, scenes A 2.827 and B 2.932, all 64 sweep cars, lowest 2.574 (release 1.1: 2.773, 2.432, 2.358, 34 cars below, lowest 2.136) | bench workload and hotspot runs and `make rate-scenes`, rate-2 |
+| Update latency without contention | 5 core cycles | 4 and 5, longest 5 over 1,026 (workload) and 1,906 (random) updates measured | `scripts/update_latency.sh` on the present RTL |
+| Partition cells | 17,000 estimated, 34,000 limit | 22,119 cells from synthesis, 20,748 logic cells | lane-rate-4 sign-off synthesis count |
+| Top cells | 13,000 estimated, 26,000 limit | 25,111 cells from synthesis, 23,414 logic cells (889 below the limit) | the top's synthesis on the present RTL, rate-2 |
+| Update queue depth | 4 to 16, planned 8 | 9 (8 in release 1.1) | update-rate record, rate-2 |
+| RTL line and branch coverage | 90% | partition 99.4% lines, 98.7% branches; top 99.5% lines, 98.9% branches | lane-rate-4, the top's bench run on the present RTL |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 80.0% and 85.0% (**open**); top 93.3% and 90.0% (passed); survivors listed in the mutants record | lane-rate-4, the top's mutant run on the present RTL |
 
-Release 1.1's own targets and figures are in its record, `runs/release-1.1.rst`.
+Release 1.1's own targets and figures are in its record, `runs/release-1.1.rst`, and those of commit 3232bdf's layout in `runs/update-rate.rst` and `runs/top-clock-spread.rst`.
 
 ## Tools
 
