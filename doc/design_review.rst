@@ -95,7 +95,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - U1
      - Four corner radars around a car with every bin passing (scene A: D = 128, G = 128, 0.10 cells a range gate; scene B: D = 256, G = 64, 0.20) gave 2.432 and 2.358 updates per cycle, and 34 of 64 random cars of that kind fell below 2.5. The lanes start together and their updates meet at one partition's output for long stretches. A lane with only the 4 credits of its loop stalled whole at its first update for the busy partition, while the other outputs idled, and 8 bank credits left little of each queue for the bank to pick runs from.
      - High
-     - 24 lane credits shared by the four destinations, a crossbar input per lane with a head register per destination and a 23-entry pool that the destinations share, and a queue depth of 9 (see U2). Every car reaches 2.5 (lowest 2.574).
+     - 24 lane credits shared by the four destinations, a crossbar input per lane with a head per destination and a 23-entry pool that the destinations share, and a queue depth of 9 (see U2). Every car reaches 2.5 (lowest 2.574).
      - ``hotspot`` frames 2 and 3 (fail below 2.5), ``make rate-scenes`` (64 cars)
    * - U2
      - On the 4 cars still below 2.5 a lane waits for a credit in up to 42% of the frame's cycles, while each crossbar output has nothing to grant in 35 to 47% of them and no bank queue fills, so the lane's stall at its first update for a busy partition is still the limit. 16 credits and 16-entry buffers per lane and destination bring every car to 2.5 (lowest 2.522), but the top then synthesizes to 38,785 cells against its limit of 26,000. Sort queues of 8 per destination inside the lane cost about 20% more partition area than its fixed outline holds at the start utilization.

@@ -59,7 +59,7 @@ Data path and latency
 
 A link delivers one 32-bit word (two bins) per 10 ns, which is 1.67 bins per core cycle. A lane takes at most one bin per core cycle, so the lanes set the offered rate of at most four bins per cycle, and the staging FIFOs absorb the difference with backpressure on ``sen*_tready``.
 
-Every interface between a partition and the top is registered on both sides, with credits for flow control. A lane's update credits serve all four destinations, and the lane stalls only when it has none left (Interface, Lane processing). In the crossbar each lane has an input with a head register for each destination, which that destination's output sees and reads, and a pool that the four destinations share. An update goes straight into its head when the head is empty or read in that cycle, and into the lowest free pool entry otherwise. Each cycle the pool refills at most one free head, the destinations taking turns. The destination to refill is chosen from registers only, and the refill waits a cycle when the arriving update takes that head, so the late lane data never reaches the pool's read path. A busy partition therefore holds up neither another lane's updates nor this lane's updates for idle partitions, until the pool is full.
+Every interface between a partition and the top is registered on both sides, with credits for flow control. A lane's update credits serve all four destinations, and the lane stalls only when it has none left (Interface, Lane processing). In the crossbar each lane has an input with a head for each destination, which that destination's output sees and reads, and a pool that the four destinations share. An update goes straight into its head when the head is empty or read in that cycle, and into the lowest free pool entry otherwise. Each cycle the pool refills at most one free head, the destinations taking turns. The destination to refill is chosen from registers only, and the refill waits a cycle when the arriving update takes that head, so the late lane data never reaches the pool's read path. Each head is two registers, one that only the lane writes and one that only the pool refills, with a flag choosing between them after the registers, so the lane data reaches every register it loads without a multiplexer in its path. A busy partition therefore holds up neither another lane's updates nor this lane's updates for idle partitions, until the pool is full.
 
 .. list-table:: Update path without contention
    :header-rows: 1
@@ -69,7 +69,7 @@ Every interface between a partition and the top is registered on both sides, wit
    * - 0
      - Lane output register
    * - 1
-     - Head register for its destination in the lane's crossbar input
+     - Head for its destination in the lane's crossbar input
    * - 2
      - Crossbar output register
    * - 3

@@ -1,4 +1,4 @@
-// Update crossbar: each lane's input holds one head register per owner
+// Update crossbar: each lane's input holds one head per owner
 // partition {y[0], x[2]} and a pool of updates that the four share, so a busy
 // partition holds up no other, and each partition's output takes one update a
 // cycle from the lanes' heads in turn. Writing the input is the top-side

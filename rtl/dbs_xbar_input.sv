@@ -1,4 +1,4 @@
-// Crossbar input of one lane. Each destination partition has a head register,
+// Crossbar input of one lane. Each destination partition has a head,
 // which its crossbar output sees and reads on a grant, and updates whose head is
 // taken wait in a pool that the four destinations share. An update goes straight
 // into its head when that head is free in this cycle, else into the lowest free
@@ -48,6 +48,7 @@ module dbs_xbar_input import dbs_pkg::*; (
   logic [POOL_SIZE-1:0]      pick;
   logic [UPD_BITS-1:0]       refill_data;
   logic                      refill_done;
+  logic [3:0]                from_lane;
 
   // incoming update
   assign write_part = {write_data[Y0_BIT], write_data[X2_BIT]};
@@ -136,33 +137,55 @@ module dbs_xbar_input import dbs_pkg::*; (
   end
 
   // head registers
+  // Each head is two registers: one that only the lane writes and one that only
+  // the pool refills, with the choice made after them. The lane data arrives
+  // late over the top wires, so it must reach a register's D pin with no mux.
   for (genvar part = 0; part < 4; part++) begin : g_head
-    logic                head_clk;
-    logic [UPD_BITS-1:0] value;
+    logic                arrival_clk;
+    logic                refill_clk;
+    logic [UPD_BITS-1:0] arrival;
+    logic [UPD_BITS-1:0] refilled;
 
-    dbs_clock_gate u_gate (
+    dbs_clock_gate u_arrival_gate (
       .clk(clk),
-      .enable(take[part] || (chosen && refill_part == 2'(part))),
+      .enable(take[part]),
       .scan_mode(scan_mode),
-      .gated_clk(head_clk)
+      .gated_clk(arrival_clk)
     );
 
-    always_ff @(posedge head_clk) begin
-      value <= take[part] ? write_data : refill_data;
+    dbs_clock_gate u_refill_gate (
+      .clk(clk),
+      .enable(refill_done && refill_part == 2'(part)),
+      .scan_mode(scan_mode),
+      .gated_clk(refill_clk)
+    );
+
+    always_ff @(posedge arrival_clk) begin
+      arrival <= write_data;
     end
 
-    assign head[part] = value;
+    always_ff @(posedge refill_clk) begin
+      refilled <= refill_data;
+    end
+
+    assign head[part] = from_lane[part] ? arrival : refilled;
   end
 
   // valid flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= '0;
+      from_lane <= '0;
       pool_valid <= '0;
       turn <= '0;
     end else begin
       for (int part = 0; part < 4; part++) begin
         head_valid[part] <= take[part] || (refill_done && refill_part == 2'(part)) || (head_valid[part] && !read[part]);
+        if (take[part]) begin
+          from_lane[part] <= 1'b1;
+        end else if (refill_done && refill_part == 2'(part)) begin
+          from_lane[part] <= 1'b0;
+        end
       end
       pool_valid <= (pool_valid & ~({POOL_SIZE{refill_done}} & pick)) | ({POOL_SIZE{to_pool}} & spare);
       if (chosen) begin
