@@ -59,7 +59,7 @@ Data path and latency
 
 A link delivers one 32-bit word (two bins) per 10 ns, which is 1.67 bins per core cycle. A lane takes at most one bin per core cycle, so the lanes set the offered rate of at most four bins per cycle, and the staging FIFOs absorb the difference with backpressure on ``sen*_tready``.
 
-Every interface between a partition and the top is registered on both sides, with credits for flow control. A lane's update credits serve all four destinations, and the lane stalls only when it has none left (Interface, Lane processing). In the crossbar each lane has an input with a head for each destination, which that destination's output sees and reads, and a pool that the four destinations share. An update goes straight into its head when the head is empty or read in that cycle, and into the lowest free pool entry otherwise. Each cycle the pool refills at most one free head, the destinations taking turns. The destination to refill is chosen from registers only, and the refill waits a cycle when the arriving update takes that head, so the late lane data never reaches the pool's read path. Each head is two registers, one that only the lane writes and one that only the pool refills, with a flag choosing between them after the registers, so the lane data reaches every register it loads without a multiplexer in its path. A busy partition therefore holds up neither another lane's updates nor this lane's updates for idle partitions, until the pool is full.
+Every interface between a partition and the top is registered on both sides, with credits for flow control. A lane's update credits serve all four destinations, and the lane stalls only when it has none left (Interface, Lane processing). In the crossbar each lane has an input with a head for each destination, which that destination's output sees and reads, and a pool that the four destinations share. An update goes straight into its head when the head is empty or read in that cycle, and into the lowest free pool entry otherwise. Each cycle the pool refills at most one head that is empty at the start of the cycle, the destinations taking turns, so a head read in one cycle is refilled in the next at the earliest. The choice and the pool's read therefore come from the input's own registers, and neither the outputs' grants nor the late lane data reach them. A refill waits a cycle when the arriving update takes that head. Each head is two registers, one that only the lane writes and one that only the pool refills, with a flag choosing between them after the registers, so the lane data reaches every register it loads without a multiplexer in its path. A busy partition therefore holds up neither another lane's updates nor this lane's updates for idle partitions, until the pool is full.
 
 .. list-table:: Update path without contention
    :header-rows: 1
@@ -149,7 +149,7 @@ In the RTL the write buffer is the SRAM's own input register. Its write reaches 
 Model checking
 --------------
 
-The update credits, the crossbar input's refill and the bank pipeline are checked in small Murphi models (``make model``, described in the README beside them). The credit model has two lanes and two partitions of one bank each, 3 shared lane credits, a pool of 2 and a queue of 1, with the RTL's registers between the lane and the bank. It checks that no update reaches a full pool or queue, that credits are conserved over all destinations, and that one watched update is always in exactly one place. A second run of the same model with one lane idle also checks that everything drains within a derived bound once the lanes stop, since the drain check with both lanes sending does not finish in five minutes, so drain after two lanes collide is not checked. The refill model has one crossbar input with 4 destinations, 7 credits and heads read at will, and checks that a free head whose partition has a pool entry gets it within 4 cycles. It fails on the turn rule that the review found wrong (see the design review, U3). The pipeline model has a 3-entry queue, 3 words of 2 cells, increments of 1 and 2 and a ceiling of 3, and checks that every word ends at min(ceiling, sum), that idle is high only when memory is up to date, that an update which skips its read finds its base in the merge register, and that the bank can always drain. None fits at the RTL's sizes (24 credits, 9-entry queues), so all hold fewer entries.
+The update credits, the crossbar input's refill and the bank pipeline are checked in small Murphi models (``make model``, described in the README beside them). The credit model has two lanes and two partitions of one bank each, 3 shared lane credits, a pool of 2 and a queue of 1, with the RTL's registers between the lane and the bank. It checks that no update reaches a full pool or queue, that credits are conserved over all destinations, and that one watched update is always in exactly one place. A second run of the same model with one lane idle also checks that everything drains within a derived bound once the lanes stop, since the drain check with both lanes sending does not finish in five minutes, so drain after two lanes collide is not checked. The refill model has one crossbar input with 4 destinations, 7 credits and heads read at will, and checks that an empty head whose partition has a pool entry gets it within 4 cycles. It fails on the turn rule that the review found wrong (see the design review, U3). The pipeline model has a 3-entry queue, 3 words of 2 cells, increments of 1 and 2 and a ceiling of 3, and checks that every word ends at min(ceiling, sum), that idle is high only when memory is up to date, that an update which skips its read finds its base in the merge register, and that the bank can always drain. None fits at the RTL's sizes (24 credits, 9-entry queues), so all hold fewer entries.
 
 Writing the models settled these points, which the RTL follows:
 

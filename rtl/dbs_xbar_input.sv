@@ -37,7 +37,7 @@ module dbs_xbar_input import dbs_pkg::*; (
   logic [UPD_BITS-1:0]       entry [POOL_SIZE];
   logic [1:0]                entry_part [POOL_SIZE];
   logic [POOL_SIZE-1:0]      spare;
-  logic                      spare_found;
+  logic [POOL_SIZE-1:0]      match [4];
   logic [3:0]                waiting;
   logic [POOL_SIZE-1:0]      first [4];
 
@@ -60,17 +60,29 @@ module dbs_xbar_input import dbs_pkg::*; (
 
   assign to_pool = write && !free[write_part];
 
-  // lowest free pool entry
-  always_comb begin
-    spare = '0;
-    spare_found = 1'b0;
-    for (int slot = 0; slot < POOL_SIZE; slot++) begin
-      if (!spare_found && !pool_valid[slot]) begin
-        spare[slot] = 1'b1;
-        spare_found = 1'b1;
-      end
+  // Lowest set bit of a pool vector, found in blocks of four so that the
+  // search is a shallow tree and not a chain through every entry
+  localparam int BLOCK = 4;
+  localparam int BLOCKS = (POOL_SIZE + BLOCK - 1) / BLOCK;
+
+  function automatic logic [POOL_SIZE-1:0] lowest(input logic [POOL_SIZE-1:0] request);
+    logic [BLOCKS*BLOCK-1:0] padded;
+    logic [BLOCKS-1:0]       any;
+    logic [BLOCKS*BLOCK-1:0] found;
+    padded = (BLOCKS*BLOCK)'(request);
+    for (int block = 0; block < BLOCKS; block++) begin
+      any[block] = |padded[block*BLOCK +: BLOCK];
     end
-  end
+    for (int position = 0; position < BLOCKS*BLOCK; position++) begin
+      found[position] = padded[position]
+        && (any & ~({BLOCKS{1'b1}} << (position / BLOCK))) == '0
+        && (padded[(position / BLOCK) * BLOCK +: BLOCK] & ~({BLOCK{1'b1}} << (position % BLOCK))) == '0;
+    end
+    return found[POOL_SIZE-1:0];
+  endfunction
+
+  // lowest free pool entry
+  assign spare = lowest(~pool_valid);
 
   // pool entries
   // Each entry is written only through its own clock gate, so the entries need
@@ -95,31 +107,29 @@ module dbs_xbar_input import dbs_pkg::*; (
   end
 
   // lowest pool entry of each destination
-  always_comb begin
-    for (int part = 0; part < 4; part++) begin
-      waiting[part] = 1'b0;
-      first[part] = '0;
-      for (int slot = 0; slot < POOL_SIZE; slot++) begin
-        if (!waiting[part] && pool_valid[slot] && entry_part[slot] == 2'(part)) begin
-          first[part][slot] = 1'b1;
-          waiting[part] = 1'b1;
-        end
-      end
+  for (genvar part = 0; part < 4; part++) begin : g_first
+    for (genvar slot = 0; slot < POOL_SIZE; slot++) begin : g_match
+      assign match[part][slot] = pool_valid[slot] && entry_part[slot] == 2'(part);
     end
+
+    assign waiting[part] = |match[part];
+    assign first[part] = lowest(match[part]);
   end
 
   // refill, round robin from turn
-  // The destination is chosen from registers alone, and a refill whose head the
-  // incoming update takes is dropped for the cycle. The lane data arrives late
-  // over the top wires, so it steers only the heads' loads and never the pool's
-  // read. The turn moves on after a dropped refill too, or a run of updates to
-  // one partition would keep every other head of the lane from its pool.
+  // Only a head that is empty at the start of the cycle is refilled, so the
+  // choice and the pool read come from this input's registers alone, and
+  // neither the outputs' grants nor the late lane data reach them. A head read
+  // in this cycle is refilled in the next. A refill whose head the incoming
+  // update takes is dropped for the cycle, and the turn moves on after a
+  // dropped refill too, or a run of updates to one partition would keep every
+  // other head of the lane from its pool.
   always_comb begin
     chosen = 1'b0;
     refill_part = '0;
     for (int step = 0; step < 4; step++) begin
       candidate = turn + 2'(step);
-      if (!chosen && free[candidate] && waiting[candidate]) begin
+      if (!chosen && !head_valid[candidate] && waiting[candidate]) begin
         chosen = 1'b1;
         refill_part = candidate;
       end

@@ -500,7 +500,7 @@ begin
     refill_part := 0;
     for step: 0..PART_COUNT - 1 do
       candidate_part := (s.turn[lane] + step) % PART_COUNT;
-      if !chosen & free[candidate_part] & waiting[candidate_part] then
+      if !chosen & !s.head[lane][candidate_part].valid & waiting[candidate_part] then
         chosen := true;
         refill_part := candidate_part;
       end;
@@ -508,9 +508,9 @@ begin
     refill_done := chosen & !take[refill_part];
     cover "a refill is cancelled by the incoming update" observed & chosen & take[refill_part];
 
-    -- free heads left waiting for their pool entries
+    -- empty heads left waiting for their pool entries
     for part: part_t do
-      if free[part] & waiting[part] & !take[part] & !(refill_done & refill_part = part) then
+      if !s.head[lane][part].valid & waiting[part] & !take[part] & !(refill_done & refill_part = part) then
         if s.starved[lane][part] < PART_COUNT then
           s.starved[lane][part] := s.starved[lane][part] + 1;
         end;
@@ -687,7 +687,7 @@ invariant "the watched update is held in exactly one place"
   watched_copies() = (chip.watched = TRAVELLING ? 1 : 0) &
   queued_copies() = (chip.watched = QUEUED ? 1 : 0);
 
-invariant "a free head gets its pool entry within one turn of the destinations"
+invariant "an empty head gets its pool entry within one turn of the destinations"
   forall lane: lane_t do
     forall part: part_t do chip.starved[lane][part] < PART_COUNT endforall
   endforall;

@@ -119,7 +119,7 @@ begin
   refill_part := 0;
   for step: 0..PART_COUNT - 1 do
     candidate := (turn + step) % PART_COUNT;
-    if !chosen & free[candidate] & waiting[candidate] then
+    if !chosen & !head_valid[candidate] & waiting[candidate] then
       chosen := true;
       refill_part := candidate;
     end;
@@ -127,17 +127,17 @@ begin
   refill_done := chosen & !take[refill_part];
   cover "a refill is dropped for the incoming update" chosen & take[refill_part];
 
-  -- free heads left waiting for their pool entries
+  -- empty heads left waiting for their pool entries
   for part: part_t do
-    if free[part] & waiting[part] & !take[part] & !(refill_done & refill_part = part) then
+    if !head_valid[part] & waiting[part] & !take[part] & !(refill_done & refill_part = part) then
       if starved[part] < PART_COUNT then
         starved[part] := starved[part] + 1;
       end;
     else
       starved[part] := 0;
     end;
-    cover "a free head waits a cycle for its pool entry" starved[part] > 0;
-    cover "a free head waits PART_COUNT - 1 cycles" starved[part] = PART_COUNT - 1;
+    cover "an empty head waits a cycle for its pool entry" starved[part] > 0;
+    cover "an empty head waits PART_COUNT - 1 cycles" starved[part] = PART_COUNT - 1;
   end;
 
   -- heads, pool and turn
@@ -181,10 +181,10 @@ ruleset arrival: arrival_t; reads: read_set_t do
   end;
 end;
 
--- Each cycle in which a free head is passed over, the turn moves to a
+-- Each cycle in which an empty head is passed over, the turn moves to a
 -- destination between it and the head, so the head is refilled within
 -- PART_COUNT cycles unless the incoming update takes it first.
-invariant "a free head gets its pool entry within one turn of the destinations"
+invariant "an empty head gets its pool entry within one turn of the destinations"
   forall part: part_t do starved[part] < PART_COUNT endforall;
 
 invariant "the pool and the heads hold no more than the credits"
