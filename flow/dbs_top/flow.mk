@@ -154,16 +154,18 @@ dbs_top-report: dbs_top-final
 # sized on estimates, so rounds go on until one finds nothing to repair, and
 # the run it started from becomes the flow variant repair, with its report and
 # GDS. The target fails, after writing that variant, if the last round still
-# found something. The rounds always run again when asked for. The clock
-# spread mend of the first rounds moves the top's mean by some 20 ps, and the
-# partitions' clocks then take a round of their own, so five rounds are
-# allowed.
+# found something. A round that stops with an error leaves the variant of
+# the last complete round, so that sign-off and the changed top can go on from
+# the best routed database, and the target then fails too. The rounds always
+# run again when asked for. The clock spread mend of the first rounds moves
+# the top's mean by some 20 ps, and the partitions' clocks then take a round of
+# their own, so five rounds are allowed.
 TOP_REPAIR_ROUNDS = $(TOP_WORK)/results/ihp-sg13g2/dbs_top
 TOP_REPAIR_SIGNOFF = build/signoff
 TOP_REPAIR_MAX_ROUNDS = 5
 
 dbs_top-repair: dbs_top-final
-	@start=$(TOP_RESULTS); source=base; round=1; converged=0; \
+	@start=$(TOP_RESULTS); source=base; round=1; converged=0; stopped=0; \
 	while [ $$round -le $(TOP_REPAIR_MAX_ROUNDS) ]; do \
 	  echo "dbs_top: repair round $$round from $$source"; \
 	  signoff run signoff/dbs_top.toml -D top=$$start --only parasitics \
@@ -172,7 +174,7 @@ dbs_top-repair: dbs_top-final
 	  TOP_REPAIR_START=$$start/6_final.odb TOP_REPAIR_RESULTS=$(TOP_REPAIR_ROUNDS)/repair$$round \
 	    TOP_REPAIR_PARASITICS=$(CURDIR)/$(TOP_REPAIR_SIGNOFF)/dbs_top_$$source/parasitics \
 	    $(TOP_ORFS) FLOW_VARIANT=repair$$round run RUN_SCRIPT=$(CURDIR)/flow/dbs_top/repair.tcl \
-	    RUN_LOG_NAME_STEM=repair || exit 1; \
+	    RUN_LOG_NAME_STEM=repair || { stopped=$$round; break; }; \
 	  if [ -f $(TOP_REPAIR_ROUNDS)/repair$$round/clean ]; then converged=1; break; fi; \
 	  $(TOP_ORFS) FLOW_VARIANT=repair$$round do-6_report || exit 1; \
 	  start=$(TOP_REPAIR_ROUNDS)/repair$$round; source=repair$$round; round=$$((round + 1)); \
@@ -181,6 +183,7 @@ dbs_top-repair: dbs_top-final
 	cp $$start/6_1_fill.odb $$start/6_1_fill.sdc $(TOP_REPAIR_ROUNDS)/repair/; \
 	$(TOP_ORFS) FLOW_VARIANT=repair do-6_report do-gds || exit 1; \
 	echo "dbs_top: repair variant from $$source after $$((converged ? round : round - 1)) rounds"; \
+	[ $$stopped -eq 0 ] || { echo "dbs_top: repair round $$stopped stopped with an error, the variant is $$source"; exit 1; }; \
 	[ $$converged -eq 1 ] || { echo "dbs_top: the last repair round still found misses"; exit 1; }
 
 # Layout picture of the routed top for the records
