@@ -100,7 +100,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - U2
      - On the 4 cars still below 2.5 a lane waits for a credit in up to 42% of the frame's cycles, while each crossbar output has nothing to grant in 35 to 47% of them and no bank queue fills, so the lane's stall at its first update for a busy partition is still the limit. 16 credits and 16-entry buffers per lane and destination bring every car to 2.5 (lowest 2.522), but the top then synthesizes to 38,785 cells against its limit of 26,000. Sort queues of 8 per destination inside the lane cost about 20% more partition area than its fixed outline holds at the start utilization.
      - High
-     - Storage shared by a lane's four destinations: the lane stalls only when all 24 of its credits are out, and its updates for idle partitions pass a blocked one in the pool. The top comes to 25,111 cells.
+     - Storage shared by a lane's four destinations: the lane stalls only when all 24 of its credits are out, and its updates for idle partitions pass a blocked one in the pool. The top comes to 25,186 cells.
      - ``make rate-scenes`` (no car below 2.5), ``hotspot`` frames 2 and 3
    * - U3
      - The pool refills one free head a cycle, its destination chosen from registers. When the arriving update took the chosen head, the refill was dropped and the turn stayed, so a lane sending a run of updates to one cell of partition 1 chose partition 1 every cycle, and an update for partition 2 waited in the pool for the whole run while partition 2's output had nothing to grant.
@@ -113,7 +113,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - Depths 4 to 9 measured at 24 credits. Depths 4 to 8 leave 53 to 1 sweep cars below 2.5, so the depth is 9.
      - Run rate-2 of the update-rate record
    * - U5
-     - The top's 25,111 cells leave 889 below its limit of 26,000, and the pools' read multiplexers are most of the growth.
+     - The top's 25,186 cells leave 814 below its limit of 26,000, and the pools and their read multiplexers are most of the growth.
      - Low
      - None. The count is the synthesized count with buffers, the one that sign-off's synthesis reports.
      - Sign-off's synthesis count of the top

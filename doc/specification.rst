@@ -273,7 +273,7 @@ Sizes
      - 81,000 placed, 30,000 unique, 12 SRAMs
      -
 
-The first synthesis gave 20,462 logic cells per partition at a queue depth of 8, so the partition's estimate was corrected to about 20,500 cells, and the top came to 15,404 logic cells. The shared lane credits and the queue depth of 9 (see Throughput) bring the partition to 22,119 cells from synthesis, 20,748 of them logic cells. The top's crossbar inputs hold 4 head registers and a 23-entry pool each, and the top comes to 25,111 cells from synthesis (23,414 logic cells), within its limit of 26,000 by 889 cells, most of the growth being the pools' read multiplexers.
+The first synthesis gave 20,462 logic cells per partition at a queue depth of 8, so the partition's estimate was corrected to about 20,500 cells, and the top came to 15,404 logic cells. The shared lane credits and the queue depth of 9 (see Throughput) bring the partition to 22,119 cells from synthesis, 20,748 of them logic cells. The top's crossbar inputs hold 4 heads of two registers each and a 23-entry pool, and the top comes to 25,186 cells from synthesis (23,519 logic cells), within its limit of 26,000 by 814 cells, most of the growth being the pools and their read multiplexers.
 
 .. list-table:: Queue depth at 24 shared lane credits (run rate-2 of the update-rate record; cells from the partition's synthesis, with buffers)
    :header-rows: 1

@@ -567,3 +567,63 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - -
      - ca9276a
 
+   * - lane-rate-5
+     - ``dbs_lane``
+     - lane-rate-4's commit's partition RTL and flow from an empty build folder (``make signoff``'s partition steps); full sign-off run with ``--record``: SIGNOFF OPEN, 28 checks passed, mutants open (24 of 30); every sign-off figure equal to lane-rate-4's
+     - +0.270 (func output ``lane_upd_data[26]``, sign-off)
+     - 0
+     - +0.171 slow, +0.043 fast (sign-off)
+     - 0
+     - 0
+     - 431,560
+     - 1dd4420
+   * - eco-rate-3
+     - ``dbs_lane_eco``
+     - the accumulator change on lane-rate-5 in the same ``make signoff``; SIGNOFF OPEN, 29 checks passed, mutants open (24 of 30); frozen check, merge slack, scan shift and four-state run passed; every sign-off figure equal to eco-rate-2's
+     - +0.265 (func output ``lane_upd_data[26]``, sign-off)
+     - 0
+     - +0.171 slow, +0.045 fast (sign-off)
+     - 0
+     - 0
+     - 435,051
+     - 1dd4420
+   * - top-rate-4
+     - ``dbs_top``
+     - split heads, on lane-rate-5's views in the same ``make signoff``: tree stage's repair stalled at -0.869 after 1,800 iterations on 611 endpoints, every one a head's refill register, stopped as not converging
+     - -0.869 (tree stage estimate, repair stopped)
+     - -
+     - -
+     - not routed
+     - -
+     - -
+     - 1dd4420
+   * - top-place-refill
+     - ``dbs_top``
+     - placement only, two crossbar input variants at four threads on lane-rate-5's views: A (entry searches as trees) and B (A, and only empty heads refilled)
+     - A -0.462 (78 endpoints); B +0.475 (placement estimate)
+     - A -13.3; B 0
+     - before the clock tree
+     - not routed
+     - -
+     - -
+     - 24cef1b (B)
+   * - top-rate-5
+     - ``dbs_top``
+     - refill fix on lane-rate-5's views: tree stage 83 min (-0.210 on the estimate), global route no overflow (+0.006 after repair), routed with 0 antenna violations; repair rounds 1 and 2, round 3 stopped on RSZ-0074 and the variant is round 2's; full sign-off run with ``--record``: SIGNOFF FAIL, 28 checks passed, failed slack and levels; flat timing -0.325 setup at slow; scan shift, floorplan check and stricter antenna deck (0 markers) passed
+     - -0.040 (2 of 14,787 endpoints, ``pool_valid[20]`` to a refill register, sign-off)
+     - -0.073
+     - +0.142 slow, +0.078 fast (sign-off)
+     - 0
+     - 0
+     - 815,694
+     - 24cef1b
+   * - top-eco-rate-3
+     - ``dbs_top_eco``
+     - top-rate-5's repair variant on eco-rate-3's views (``make dbs_top_eco``); full sign-off run with ``--record``: SIGNOFF FAIL, 29 checks passed, failed slack and levels; frozen check clean; flat timing -0.325 setup at slow, hold +0.022 at fast
+     - -0.040 (the same 2 endpoints, sign-off)
+     - -0.073
+     - +0.142 slow, +0.078 fast (sign-off)
+     - 0
+     - 0
+     - 815,694
+     - 24cef1b

@@ -27,31 +27,31 @@ dbs_lane_eco,setup_slack_ns,0.264856
 dbs_lane_eco,synth_cells,22196
 dbs_lane_eco,timed_endpoints,16743
 dbs_lane_eco,wire_length_um,1.18774e+06
-dbs_top,bench_updates_per_cycle,3.131
-dbs_top,cell_area_um2,806938
+dbs_top,bench_updates_per_cycle,3.401
+dbs_top,cell_area_um2,815694
 dbs_top,core_area_um2,1.16331e+07
 dbs_top,die_area_um2,1.17859e+07
-dbs_top,excepted_endpoints,5417
+dbs_top,excepted_endpoints,5391
 dbs_top,exceptions,12
-dbs_top,hold_slack_ns,0.08059
+dbs_top,hold_slack_ns,0.077926
 dbs_top,max_delays_ns,58.333
 dbs_top,period_ns,8.333
-dbs_top,power_mw,143.512
-dbs_top,setup_slack_ns,0.109623
-dbs_top,synth_cells,22840
-dbs_top,timed_endpoints,34872
-dbs_top,wire_length_um,3.47847e+06
-dbs_top_eco,bench_updates_per_cycle,3.183
-dbs_top_eco,cell_area_um2,806938
+dbs_top,power_mw,147.062
+dbs_top,setup_slack_ns,-0.039671
+dbs_top,synth_cells,25186
+dbs_top,timed_endpoints,34392
+dbs_top,wire_length_um,3.75456e+06
+dbs_top_eco,bench_updates_per_cycle,3.391
+dbs_top_eco,cell_area_um2,815694
 dbs_top_eco,core_area_um2,1.16331e+07
 dbs_top_eco,die_area_um2,1.17859e+07
-dbs_top_eco,excepted_endpoints,5417
+dbs_top_eco,excepted_endpoints,5391
 dbs_top_eco,exceptions,12
-dbs_top_eco,hold_slack_ns,0.08059
+dbs_top_eco,hold_slack_ns,0.077926
 dbs_top_eco,max_delays_ns,58.333
 dbs_top_eco,period_ns,8.333
-dbs_top_eco,power_mw,143.685
-dbs_top_eco,setup_slack_ns,0.109623
-dbs_top_eco,synth_cells,22840
-dbs_top_eco,timed_endpoints,34872
-dbs_top_eco,wire_length_um,3.47847e+06
+dbs_top_eco,power_mw,147.245
+dbs_top_eco,setup_slack_ns,-0.039671
+dbs_top_eco,synth_cells,25186
+dbs_top_eco,timed_endpoints,34392
+dbs_top_eco,wire_length_um,3.75456e+06

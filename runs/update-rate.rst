@@ -313,5 +313,130 @@ The stage's setup repair then started at -1.218 ns on 508 endpoints, every one t
           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.218 |      -92.0 |     -386.9 |    508 | u_xbar.g_lane\[3\].u_input.g_head\[1\].value\[6\]
        3458* |     178 |    1117 |      436 |      0 |   796 |    +0.1% |   -0.509 |      -17.6 |      -87.9 |    508 | u_xbar.g_lane\[2\].u_input.g_head\[0\].value\[13\]
 
-The 16 buffers took the lane data straight into each entry's register through its own clock gate, with no multiplexer. A head register now takes the lane data or the pool's refill through a 2:1 multiplexer whose select is decoded from the same late data, on a path that used 6.83 ns of the update stream's 7.0 ns on the top's side in the first routed pass. The top of this RTL is therefore neither routed nor signed off, and the top's figures elsewhere still come from commit 3232bdf. Keeping the lane data's path as it was, with a register per head that only the lane writes and one that only the pool refills, chosen after the registers, has not been tried. The tree stage's database of this run is kept in the working build.
+The 16 buffers took the lane data straight into each entry's register through its own clock gate, with no multiplexer, while a head register took the lane data or the pool's refill through a 2:1 multiplexer whose select is decoded from the same late data. That was taken as the cause, and the run was stopped.
 
+The repair log of this run names only endpoints, and the cause above was read from them. The runs below show that the paths into those registers that mattered began at the crossbar outputs and in the pool, not in the lane data.
+
+Split heads and the refill path (runs top-rate-4 and top-rate-5)
+-----------------------------------------------------------------
+
+The head was first split into a register that only the lane writes and one that only the pool refills, with a flag choosing between them after the registers (commit 1dd4420). A k-induction proof in a scratch area (SBY with yices, depth 3, clock gates modelled as enables) showed the new input equal to the previous one at every output and in every valid register, and failed at once when the flag's choice was inverted. The top's bench, coverage and mutants gave the previous figures.
+
+A ``make signoff`` from an empty build folder then rebuilt the partition and the accumulator change (runs lane-rate-5 and eco-rate-3 below) and started the top on the split heads (run top-rate-4). Its tree stage's repair stood at -0.87 ns on 611 endpoints after 1,800 iterations, every one a head's refill register, and the top's part of that run was stopped::
+
+       1827* |      26 |     501 |      316 |      0 |   217 |    +0.1% |   -0.869 |      -94.4 |     -208.6 |    611 | u_xbar.g_lane\[0\].u_input.g_head\[3\].refilled\[9\]$
+
+On the placed database of that run every setup miss ends at a refill register (459 endpoints, worst -1.725 ns). They start at the crossbar outputs' bank credit counters (112), at the heads' select flags (112) and at the pool's valid flags (216). The worst path is 35 cells deep: the output's grant, which marks a head read in that cycle as free, the refill's turn, the lowest pool entry of the chosen destination, written as a chain through all 23 entries, and the pool read.
+
+Two variants of the crossbar input were placed side by side from the same partition views, at four threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Top cells (synthesis)
+     - Setup at placement, slow
+     - Worst path
+   * - split heads (top-rate-4)
+     - 24,941
+     - -1.725 ns, 459 endpoints
+     - bank credits through the grant, turn and pool search to a refill register
+   * - A: entry searches as trees of 4-entry blocks
+     - 24,869
+     - -0.462 ns, 78 endpoints
+     - a head's select flag through the grant to a refill register
+   * - B: as A, and only a head empty at the start of the cycle is refilled
+     - 25,194
+     - +0.475 ns
+     - an SRAM capture, met once the early SRAM clock branch is built
+
+Variant A was proved equal to the previous input by the same proof. Variant B takes the outputs' grants off the refill path, so the refill's choice and the pool read come from the input's own registers. A head read in one cycle is then refilled in the next at the earliest. Arriving updates still take a head that is read in their cycle, so the 5-cycle path without contention does not change. B is in the RTL (commit 24cef1b). On it the top's bench gives 3.401 updates per cycle on the workload and 2.824 and 2.948 on scenes A and B, ``make rate-scenes`` leaves 0 of 64 cars below 2.5 (lowest 2.539, scene_010), the longest update without contention takes 5 cycles, and the top's mutants are caught 28 of 30 and 18 of 20 in control. The Murphi models were changed to the same rule and pass, and the old turn rule still fails the refill model, now in the tenth cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Split heads (bench figures equal to rate-2's)
+     - Variant B
+   * - Workload, updates per cycle
+     - 3.422
+     - 3.401
+   * - Scene A, scene B
+     - 2.827, 2.932
+     - 2.824, 2.948
+   * - Lowest sweep car
+     - 2.574 (scene_056)
+     - 2.539 (scene_010)
+   * - Top cells from synthesis
+     - 24,941
+     - 25,194
+
+Top of the refill fix (run top-rate-5)
+--------------------------------------
+
+``make dbs_top-final`` and ``make dbs_top-repair`` ran on variant B's RTL (commit 24cef1b) and lane-rate-5's views. The tree stage took 83 minutes and ended at -0.210 ns on the estimate, on three pool entries' clock gate enables, where the late lane data decides whether an update goes to the pool. Global routing found no overflow, and its setup repair went from -0.430 ns on 119 endpoints to +0.006 ns. Detailed routing took 17 minutes and left 0 antenna violations.
+
+The repair rounds read the sign-off command's parasitics of the run they start from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup, hold before repair (sign-off parasitics)
+     - Top's clock sinks
+     - Repaired
+   * - 1, from the routed base
+     - -1.21, -0.03 ns
+     - 3.087 to 4.156 ns, 6 relays
+     - 194 setup and 5 hold endpoints, 6 partition clock delays, 41 clock slews, 32 gates near the antenna limit
+   * - 2, from round 1
+     - -0.05, +0.01 ns
+     - 3.108 to 3.885 ns, 7 relays
+     - 3 capacitance limits, 3 gates near the antenna limit
+   * - 3, from round 2
+     - -0.04, +0.06 ns
+     - 3.109 to 3.713 ns
+     - 2 setup endpoints; stopped, see below
+
+Round 1's misses were the pool entries' clock gate enables again, -1.294 ns on 224 endpoints on the sign-off parasitics, and its estimate ended at +0.056 ns. Round 3's setup repair stopped at once::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_22630_/Y' and net '_05403_' at grid (486000, 1227600): found route to 1 pins, expected 5
+   Error: repair.tcl, 753 RSZ-0074
+
+The target then exited before writing any variant, so nothing downstream had a database. The repair variant was written from round 2 with the target's own two commands, and ``dbs_top-repair`` now does the same when a round stops with an error, and still fails (commit 3a45355). The net's global route was not mended, and the two endpoints at -0.04 ns stay.
+
+The sign-off runs of the repair variant and of the top on the changed partition's views (``make dbs_top_eco``, run top-eco-rate-3) both end SIGNOFF FAIL, on two checks. Slack misses setup at slow on the two endpoints that round 3 found, and every other timing item passes::
+
+   fail setup/func/slow_1p08V_125C: -0.039671 ns (at least 0), u_xbar.g_lane[1].u_input.pool_valid[20]$_DFF_PN0_/Q to u_xbar.g_lane[1].u_input.g_head[1].refilled[12]$_DFF_P_/D; 2 of 14787 endpoints miss, by 0.0728 ns in all
+   SIGNOFF FAIL dbs_top (not signed off): 28 passed; failed: slack, levels; not applicable: frozen, rebuilt, faults, record
+
+Levels fails because the partitions' sign-off reports (lane-rate-5 and eco-rate-3) were written while the RTL still had the split heads' refill rule, and ``rtl/dbs_xbar_input.sv`` is among their sources. The partition RTL did not change, but their sign-off runs have not been repeated on the present sources. The top on the changed partition passes its frozen check, and both tops pass DRC (0), LVS, IR drop (0.311%), electrical and clock checks, and their mutant bars (28 of 30, 18 of 20 in control).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-rate-5
+     - top-eco-rate-3
+   * - Setup at slow, hold at slow and fast (sign-off)
+     - -0.040, +0.142, +0.078 ns
+     - -0.040, +0.142, +0.078 ns
+   * - Flat timing across both levels, setup and hold at slow, hold at fast
+     - -0.325, +0.104, +0.024 ns
+     - -0.325, +0.104, +0.022 ns
+   * - ``clk`` across levels at slow (flat timing)
+     - 3.059 to 3.748 ns, group means within 0.044 ns
+     - 3.075 to 3.748 ns, group means within 0.044 ns
+   * - Power, IR drop
+     - 147.1 mW, 0.311%
+     - 147.2 mW, 0.311%
+   * - Cells from synthesis (logic cells), cell area
+     - 25,186 (23,519), 815,694 um2
+     - the same
+   * - Bench, updates per cycle (workload)
+     - 3.401
+     - 3.391, with a ceiling of 7000
+
+Flat timing finds the same refill path 0.285 ns worse than the top's own sign-off (``make flat-timing``, -0.325 ns and 15.3 ns of negative slack in all at slow), so the difference between flat and sign-off timing, which was 0.11 ns on commit 3232bdf's top and not traced, is larger here and still not traced. Scan shift through every chain and the top's floorplan check passed on top-rate-5. The stricter antenna deck finds 0 markers on its GDS (``make antenna-strict-top``), and was not run on the top on the changed partition.
+
+The top's own ``clk`` flops and clock gates span 3.109 to 3.713 ns at slow on the sign-off parasitics (``scripts/clock_arrivals.tcl``), 0.604 ns against the 0.4 ns that the clock plan allows. The latest are free flops, and round 3 had left one sink outside the spread mend's window when it stopped.

@@ -4,49 +4,51 @@ Djembe-DBS is the Doppler beam sharpening grid processor of a zonal radar SoC. I
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, packets and registers in [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), what the chip integrator receives in [doc/integration.rst](doc/integration.rst), and the repository, its make targets, the outline and the project's stand-in checks in [doc/project.rst](doc/project.rst).
 
-<img src="runs/dbs_top-rate-layout.png" alt="Top level routed (run top-rate-2, commit 3232bdf, the last top laid out): the L around the notch, partitions P0 and P1 in the west arm, P2 and P3 in the south arm, staging SRAMs on the west edge of the elbow" width="420">
+<img src="runs/dbs_top-refill-layout.png" alt="Top level routed (run top-rate-5, its repair variant): the L around the notch, partitions P0 and P1 in the west arm, P2 and P3 in the south arm, staging SRAMs on the west edge of the elbow" width="420">
 
 ## Status
 
 **Release 1.1 (commit 56bed5e) is the signed-off release; the previous release is 1.0 (commit 8fcfa3d).** Its `make signoff`, one call in a clean clone on an empty build folder with nothing pulled, ran 32 steps in 6 h 48 min with none failing, gave SIGNOFF PASS and passed the release bars at all four levels; its record is `runs/release-1.1.rst`.
 
-**The RTL has changed since release 1.1, and the present tree is not signed off.** With every bin passing, four-radar scenes fell below 2.5 updates per cycle, because a lane stalled whole at its first update for a busy partition. Each lane now holds 24 update credits that its four destination partitions share, the crossbar gives each lane an input with a head register per partition and a 23-entry pool that the partitions share, and the bank queues hold 9 updates (`runs/update-rate.rst`, run rate-2). The workload, scenes A and B and all 64 cars of `make rate-scenes` now reach 2.5 (lowest 2.574), so the update-rate target is met on the RTL.
+**The RTL has changed since release 1.1, and the present tree is not signed off.** With every bin passing, four-radar scenes fell below 2.5 updates per cycle, because a lane stalled whole at its first update for a busy partition. Each lane now holds 24 update credits that its four destination partitions share, the crossbar gives each lane an input with a head per partition and a 23-entry pool that the partitions share, and the bank queues hold 9 updates. A head is refilled from the pool only when it is empty at the start of a cycle, which keeps the outputs' grants and the late lane data off the pool's read path (`runs/update-rate.rst`). The workload, scenes A and B and all 64 cars of `make rate-scenes` reach 2.5 (lowest 2.539), so the update-rate target is met on the RTL.
 
-The partition of this RTL has been laid out (run lane-rate-4) and passes every sign-off check but the mutant bar: its draw catches 24 of 30 (85% needed), and no input that the Interface allows can reach the six survivors (`runs/mutants.rst`), so `dbs_lane` is **SIGNOFF OPEN**. The accumulator change was rebuilt on it by its scripted ECO (run eco-rate-2), and `dbs_lane_eco` is **SIGNOFF OPEN** on the same mutant bar alone, with its frozen check clean. **The top of this RTL has not been laid out yet.** Its flow on lane-rate-4's views finished the clock tree stage, but at global route the lane data into the crossbar inputs' new head registers missed setup by 1.2 ns on the estimate, and the repair stalled at -0.51 ns, so that run was stopped (run top-rate-3 in `runs/update-rate.rst`). So the top-level rows below, flat timing, the hand-off views and the Integration notes still describe the layout of commit 3232bdf (runs top-rate-2 and top-eco-rate-2, with 8 lane credits per destination and queues of 10), whose four levels were SIGNOFF OPEN on the partition's mutant bar alone. A `make signoff` of this tree has not been run, nor any release bar. Also open, each in `signoff/pending` with its figure and cause: the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case.
+One `make signoff` from an empty build folder built this tree's partition and the accumulator change on it (runs lane-rate-5 and eco-rate-3, every sign-off figure equal to those of lane-rate-4 and eco-rate-2). Both pass every sign-off check but the mutant bar, whose draw catches 24 of 30 (85% needed), and no input that the Interface allows can reach the six survivors (`runs/mutants.rst`), so `dbs_lane` and `dbs_lane_eco` are **SIGNOFF OPEN**, and every project check of theirs in that run passed. The top of that run was stopped in its tree stage, and the crossbar input's refill was then changed (run top-rate-4). The top of the present RTL was built stage by stage with the same make targets (run top-rate-5). It routed cleanly, but its third repair round stopped with an error (RSZ-0074, a net with no complete global route), so the database that sign-off read is the second round's, and two refill paths in the crossbar miss setup at slow by 0.040 ns. The top and the top on the changed partition (top-eco-rate-3) therefore end **SIGNOFF FAIL**, on that slack and on the `levels` check, whose partition reports were written before the refill change. Every other sign-off check of both tops passes, with 0 DRC, LVS clean, IR drop 0.311% and the changed top's frozen check clean. Flat timing across both levels reads the same paths at -0.325 ns and fails, and the difference from the top's own sign-off is not traced. `runs/update-rate.rst` has the runs, and the top-level rows below come from them.
+
+`make signoff` has not yet run through in one call on this RTL, and the release bars were not run. They cannot pass while any item is open, and the partitions' mutant bar is open for good on this draw. Also open, each in `signoff/pending` with its figure and cause: the two tops' slack and flat timing, the top's own clock spread (0.604 ns against 0.4 ns), and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case.
 
 The accumulator change's scripted ECO runs on this tree's partition with one change to its repair round (a frozen cell that repair sized is restored before legalization), and no ECO or metal change script is left in the tree that the layout no longer needs.
 
 ## Targets and results
 
-Every figure names its run. lane-rate-4 and eco-rate-2 are this RTL's partition runs in the working build, with the full sign-off run and the project's own checks of each, and rate-2 is the update-rate record's bench and sweep run on this RTL (`runs/update-rate.rst`). top-rate-2 and top-eco-rate-2 are the top runs of commit 3232bdf, on the previous partition (lane-rate-3, 8 credits per destination, queues of 10), and are marked "previous RTL". "release run" is the `make signoff` of release 1.1 (commit 56bed5e). Placement figures use ideal clocks and estimated parasitics, so they are estimates.
+Every figure names its run. lane-rate-5 and eco-rate-3 are this RTL's partition and accumulator change runs from an empty build folder, with every sign-off figure equal to that of the earlier runs lane-rate-4 and eco-rate-2, and top-rate-5 and top-eco-rate-3 are the tops of the present RTL (`runs/update-rate.rst`). "release run" is the `make signoff` of release 1.1 (commit 56bed5e). Placement figures use ideal clocks and estimated parasitics, so they are estimates.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; the mutant bar open (24 of 30) | lane-rate-4 |
-| Top sign-off | SIGNOFF PASS | not laid out on this RTL; previous RTL: SIGNOFF OPEN, 29 checks passed, open only `levels` | top-rate-2 (previous RTL) |
-| Changed partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; the mutant bar open (24 of 30); setup +0.560 ns at slow, output setup +0.265 ns (the update port's budget), hold +0.045 ns at fast | eco-rate-2 |
-| Changed partition outline and pins | unchanged | unchanged: outline, pins, pin order, ports and placement of every frozen cell (frozen check passed); 332 cells added | eco-rate-2 |
-| Merge-stage setup slack, changed partition, slow | at least 0 | +2.674 ns | `make eco-merge-slack`, eco-rate-2 |
-| Updates per core cycle with a ceiling of 7000 | at least 2.5 | 3.395 (sign-off's bench figure on the patched sources) | eco-rate-2 |
-| Top on the changed partition | SIGNOFF PASS | not laid out on this RTL; previous RTL: SIGNOFF OPEN, 30 checks passed, open only `levels` | top-eco-rate-2 (previous RTL) |
-| Flat timing with the changed partition | 8.333 ns at slow, hold 0 at both corners | previous RTL: setup +0.001 ns and hold +0.117 ns at slow, hold +0.005 ns at fast | `make flat-timing-eco`, top-eco-rate-2 (previous RTL) |
-| Core clock, setup at slow, partition (routed, extracted) | 8.333 ns | +0.270 ns WNS func (`lane_upd_data[26]`, the update port's 7.0 ns budget); +1.024 ns from inputs and inside | lane-rate-4 |
-| Hold, partition, slow and fast | 0 | +0.171 ns, +0.043 ns; output hold +0.130 ns at fast | lane-rate-4 |
-| Core clock, setup at slow, top (routed, extracted) | 8.333 ns | previous RTL: +0.110 ns WNS func | top-rate-2 (previous RTL) |
-| Hold, top, slow and fast | 0 | previous RTL: +0.199 ns, +0.081 ns | top-rate-2 (previous RTL) |
-| Flat timing across both levels, slow and fast | 8.333 ns, hold 0 | previous RTL: setup +0.001 ns (a top path into `u_xbar.empty`, +0.110 ns in the top's sign-off; not traced), hold +0.116 ns at slow, +0.005 ns at fast | `make flat-timing`, top-rate-2 (previous RTL) |
-| Clock `clk` across levels, slow and fast | level means within about 0.1 ns | previous RTL: within 0.044 ns at slow, 0.056 ns at fast | `make flat-timing`, top-rate-2 (previous RTL) |
-| Top's own `clk` flops and gates, sign-off parasitics (`scripts/clock_arrivals.tcl`) | spread at most 0.4 ns | previous RTL: 0.395 ns (3.515 to 3.910) | top-rate-2 (previous RTL) |
-| Merge-stage setup slack, partition, slow | at least 1.5 ns | +2.685 ns | `make merge-slack`, lane-rate-4 |
-| Static IR drop | 1.5% per rail at each level | partition 0.051% at 25.5 mW; top (previous RTL) 0.313% at 143.5 mW | lane-rate-4, top-rate-2 |
-| Antenna, stricter deck (own check) | ratio 200 | 0 markers on the partition; previous RTL: 0 markers on the top and the top on the changed partition | `make antenna-strict-lane`, lane-rate-4; top-rate-2, top-eco-rate-2 |
-| Updates per core cycle, every bin passing | at least 2.5 on every rate scene | workload 3.422, scenes A 2.827 and B 2.932, all 64 sweep cars, lowest 2.574 (release 1.1: 2.773, 2.432, 2.358, 34 cars below, lowest 2.136) | bench workload and hotspot runs and `make rate-scenes`, rate-2 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; the mutant bar open (24 of 30) | lane-rate-5 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed; failed slack (-0.040 ns, listed open) and levels (partition report older than the refill change) | top-rate-5 |
+| Changed partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; the mutant bar open (24 of 30); setup +0.560 ns at slow, output setup +0.265 ns (the update port's budget), hold +0.045 ns at fast | eco-rate-3 |
+| Changed partition outline and pins | unchanged | unchanged: outline, pins, pin order, ports and placement of every frozen cell (frozen check passed); 332 cells added | eco-rate-3 |
+| Merge-stage setup slack, changed partition, slow | at least 0 | +2.674 ns | `make eco-merge-slack`, eco-rate-3 |
+| Updates per core cycle with a ceiling of 7000 | at least 2.5 | 3.391 (sign-off's bench figure on the patched sources) | top-eco-rate-3 |
+| Top on the changed partition | SIGNOFF PASS | **SIGNOFF FAIL**, 29 checks passed, frozen check clean; failed slack (-0.040 ns, listed open) and levels | top-eco-rate-3 |
+| Flat timing with the changed partition | 8.333 ns at slow, hold 0 at both corners | **setup -0.325 ns** at slow (listed open), hold +0.104 ns at slow and +0.022 ns at fast | `make flat-timing-eco`, top-eco-rate-3 |
+| Core clock, setup at slow, partition (routed, extracted) | 8.333 ns | +0.270 ns WNS func (`lane_upd_data[26]`, the update port's 7.0 ns budget); +1.024 ns from inputs and inside | lane-rate-5 |
+| Hold, partition, slow and fast | 0 | +0.171 ns, +0.043 ns; output hold +0.130 ns at fast | lane-rate-5 |
+| Core clock, setup at slow, top (routed, extracted) | 8.333 ns | **-0.040 ns** WNS func, 2 of 14,787 endpoints (a crossbar input's pool valid flag to a head's refill register) | top-rate-5 |
+| Hold, top, slow and fast | 0 | +0.142 ns, +0.078 ns | top-rate-5 |
+| Flat timing across both levels, slow and fast | 8.333 ns, hold 0 | **setup -0.325 ns** at slow on the same refill path (listed open; 0.285 ns worse than the top's sign-off, not traced), hold +0.104 ns at slow and +0.024 ns at fast | `make flat-timing`, top-rate-5 |
+| Clock `clk` across levels, slow and fast | level means within about 0.1 ns | within 0.044 ns at slow, 0.040 ns at fast | `make flat-timing`, top-rate-5 |
+| Top's own `clk` flops and gates, sign-off parasitics (`scripts/clock_arrivals.tcl`) | spread at most 0.4 ns | **0.604 ns** (3.109 to 3.713; 3.121 to 3.692 from the 1st to the 99th percentile), the latest on free flops (listed open) | top-rate-5 |
+| Merge-stage setup slack, partition, slow | at least 1.5 ns | +2.685 ns | `make merge-slack`, lane-rate-5 |
+| Static IR drop | 1.5% per rail at each level | partition 0.051% at 25.5 mW; top 0.311% at 147.1 mW | lane-rate-5, top-rate-5 |
+| Antenna, stricter deck (own check) | ratio 200 | 0 markers on the partition and on the top; not run on the top on the changed partition | `make antenna-strict-lane`, lane-rate-5; `make antenna-strict-top`, top-rate-5 |
+| Updates per core cycle, every bin passing | at least 2.5 on every rate scene | workload 3.401, scenes A 2.824 and B 2.948, all 64 sweep cars, lowest 2.539 (release 1.1: 2.773, 2.432, 2.358, 34 cars below, lowest 2.136) | bench workload and hotspot runs (top-rate-5) and `make rate-scenes` on the present RTL |
 | Update latency without contention | 5 core cycles | 4 and 5, longest 5 over 1,026 (workload) and 1,906 (random) updates measured | `scripts/update_latency.sh` on the present RTL |
-| Partition cells | 17,000 estimated, 34,000 limit | 22,119 cells from synthesis, 20,748 logic cells | lane-rate-4 sign-off synthesis count |
-| Top cells | 13,000 estimated, 26,000 limit | 25,111 cells from synthesis, 23,414 logic cells (889 below the limit) | the top's synthesis on the present RTL, rate-2 |
+| Partition cells | 17,000 estimated, 34,000 limit | 22,119 cells from synthesis, 20,748 logic cells | lane-rate-5 sign-off synthesis count |
+| Top cells | 13,000 estimated, 26,000 limit | 25,186 cells from synthesis, 23,519 logic cells (814 below the limit) | top-rate-5 sign-off synthesis count |
 | Update queue depth | 4 to 16, planned 8 | 9 (8 in release 1.1) | update-rate record, rate-2 |
-| RTL line and branch coverage | 90% | partition 99.4% lines, 98.7% branches; top 99.5% lines, 98.9% branches | lane-rate-4, the top's bench run on the present RTL |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 80.0% and 85.0% (**open**); top 93.3% and 90.0% (passed); survivors listed in the mutants record | lane-rate-4, the top's mutant run on the present RTL |
+| RTL line and branch coverage | 90% | partition 99.4% lines, 98.7% branches; top 99.5% lines, 98.9% branches | lane-rate-5, top-rate-5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 80.0% and 85.0% (**open**); top 93.3% and 90.0% (passed); survivors listed in the mutants record | lane-rate-5, top-rate-5 |
 
 Release 1.1's own targets and figures are in its record, `runs/release-1.1.rst`, and those of commit 3232bdf's layout in `runs/update-rate.rst` and `runs/top-clock-spread.rst`.
 
