@@ -243,3 +243,5 @@ The shared lane credits (24 for all four destinations, crossbar inputs with head
 The occupancy argument of the draws above gives 9 - 2 = 7 updates at most in either bank at depth 9, so slots 7 and 8 never take one. Over the twelve runs a probe saw at most 7 updates in bank 0 and 6 in bank 1. A scratch harness of one crossbar output and the partition's grid, fed by four random lanes with bank bias and W X W patterns, reached the same figures over 30 million cycles, and at depth 10 it reached 8 and 7, the bound there, so the harness does reach the bound when there is one. No formal proof of the bound was made.
 
 No input sequence that the Interface allows can reach any of the six, so no stimulus was added, and ``signoff run signoff/dbs_lane.toml --only design,bench,coverage,mutants`` gave 24 of 30 before and after the analysis (lines 99.44%, branches 98.66%, bench runs 33.0 s together).
+
+The top's draw on the refill fix (commit 24cef1b, top-rate-5 and top-eco-rate-3) catches 28 of 30 (93.3%) and 18 of 20 in control (90%), so both bars pass. The survivors are 18 (``dbs_frame_ctrl`` line 73, ``lane_idle[3]`` stuck at 0), 20 (``dbs_reset_sync`` line 13, ``u_fifo2.u_read.u_link_reset_hold.stage2`` never reset) and, in control, 94 (``dbs_bank_clear`` line 75, ``scroll_accept`` inverted in bank 1 of lane 3) and 99 (``dbs_lane_credit`` line 46, ``returned != '0`` stuck at 0 in lane 2's ``available``). The first three are at the lines of the earlier draws' survivors. Mutant 99 makes lane 2 wait one more cycle when its counter is empty and a credit comes back in that cycle, so it changes timing and not values, and no bench run measures lane 2's stalls cycle by cycle. It has no test yet, and none of the four was applied by hand on this draw.
