@@ -326,7 +326,7 @@ A ``make signoff`` from an empty build folder then rebuilt the partition and the
 
        1827* |      26 |     501 |      316 |      0 |   217 |    +0.1% |   -0.869 |      -94.4 |     -208.6 |    611 | u_xbar.g_lane\[0\].u_input.g_head\[3\].refilled\[9\]$
 
-On the placed database of that run every setup miss ends at a refill register (459 endpoints, worst -1.725 ns). They start at the crossbar outputs' bank credit counters (112), at the heads' select flags (112) and at the pool's valid flags (216). The worst path is 35 cells deep: the output's grant, which marks a head read in that cycle as free, the refill's turn, the lowest pool entry of the chosen destination, written as a chain through all 23 entries, and the pool read.
+On the placed database of that run 440 of the 459 setup misses end at a refill register (worst -1.725 ns), and the other 19 are staging SRAM captures, which the early SRAM clock branch meets after the tree. The refill misses start at the crossbar outputs' bank credit counters (112), at the heads' select flags (112) and at the pool's valid flags (216). The paths are 35 to 40 cells deep: the output's grant, which marks a head read in that cycle as free, the refill's turn, the lowest pool entry of the chosen destination, written as a chain through all 23 entries, and the pool read.
 
 Two variants of the crossbar input were placed side by side from the same partition views, at four threads each:
 
