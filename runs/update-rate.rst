@@ -403,7 +403,7 @@ Round 1's misses were the pool entries' clock gate enables again, -1.294 ns on 2
    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_22630_/Y' and net '_05403_' at grid (486000, 1227600): found route to 1 pins, expected 5
    Error: repair.tcl, 753 RSZ-0074
 
-The target then exited before writing any variant, so nothing downstream had a database. The repair variant was written from round 2 with the target's own two commands, and ``dbs_top-repair`` now does the same when a round stops with an error, and still fails (commit 3a45355). The net's global route was not mended, and the two endpoints at -0.04 ns stay.
+The target then exited before writing any variant, so nothing downstream had a database. The repair variant was written from round 2 with the target's own two commands, and ``dbs_top-repair`` now does the same when a round stops with an error, and still fails (commit 3a45355). Round 3 was then run again on the same inputs with the incremental global route closed and opened again between repair_design and repair_timing, as the stock flow does, and stopped with the same error on the same net. So the net's global route is already broken before the round's edits. It was not mended, and the two endpoints at -0.04 ns stay.
 
 The sign-off runs of the repair variant and of the top on the changed partition's views (``make dbs_top_eco``, run top-eco-rate-3) both end SIGNOFF FAIL, on two checks. Slack misses setup at slow on the two endpoints that round 3 found, and every other timing item passes::
 
