@@ -410,7 +410,7 @@ The sign-off runs of the repair variant and of the top on the changed partition'
    fail setup/func/slow_1p08V_125C: -0.039671 ns (at least 0), u_xbar.g_lane[1].u_input.pool_valid[20]$_DFF_PN0_/Q to u_xbar.g_lane[1].u_input.g_head[1].refilled[12]$_DFF_P_/D; 2 of 14787 endpoints miss, by 0.0728 ns in all
    SIGNOFF FAIL dbs_top (not signed off): 28 passed; failed: slack, levels; not applicable: frozen, rebuilt, faults, record
 
-Levels fails because the partitions' sign-off reports (lane-rate-5 and eco-rate-3) were written while the RTL still had the split heads' refill rule, and ``rtl/dbs_xbar_input.sv`` is among their sources. The partition RTL did not change, but their sign-off runs have not been repeated on the present sources. The top on the changed partition passes its frozen check, and both tops pass DRC (0), LVS, IR drop (0.311%), electrical and clock checks, and their mutant bars (28 of 30, 18 of 20 in control).
+Levels fails because the partitions' sign-off reports (lane-rate-5 and eco-rate-3) were written while the RTL still had the split heads' refill rule, and ``rtl/dbs_xbar_input.sv`` is among their sources. The partition RTL did not change. Both partitions' sign-off runs were then repeated on the present sources, without ``--record``, and end SIGNOFF OPEN on the mutant bar alone (29 and 30 checks passed, the record check finding every figure equal to runs/signoff.csv), but the tops' sign-off runs were not repeated after them. The top on the changed partition passes its frozen check, and both tops pass DRC (0), LVS, IR drop (0.311%), electrical and clock checks, and their mutant bars (28 of 30, 18 of 20 in control).
 
 .. list-table::
    :header-rows: 1
