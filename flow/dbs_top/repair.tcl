@@ -160,11 +160,13 @@ dict for {lane offset} [lane_offsets $lanes] {
 }
 
 # Top clock spread on the sign-off parasitics
-# The tree stage judges its leaves on placement estimates, where the leaves
-# across a staging SRAM from their buffer, 300 to 400 um of wire away, came
-# 30 ps past its target, and extraction then put their flops 0.42 ns after
-# the mean. Every clk flop and clock gate of the top more than 20 ps beyond
-# the 1st or 99th percentile is counted here, and mended further down.
+# The tree stage judges its leaves on placement estimates. On extraction the
+# leaves around the staging SRAMs, whose buffers sit 300 to 400 um away, came
+# out 0.2 to 0.4 ns after the bulk of the top's flops. The sinks are every clk
+# flop and clock gate of the top. We take the 0.36 ns window that holds the
+# most of them, which leaves 40 ps of the 0.4 ns target for the error of the
+# mends' own estimates, and mend every sink outside it further down, once the
+# sinks span more than 0.4 ns.
 proc top_sinks {} {
   set sinks [dict create]
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
@@ -177,21 +179,22 @@ proc top_sinks {} {
 set ::spread_sinks [top_sinks]
 set spread_arrivals [lsort -real [lmap pin [dict values $::spread_sinks] { get_property $pin arrival_max_rise }]]
 set spread_count [llength $spread_arrivals]
-set spread_low [expr {[lindex $spread_arrivals [expr {$spread_count / 100}]] - 0.02}]
-set spread_high [expr {[lindex $spread_arrivals [expr {99 * $spread_count / 100}]] + 0.02}]
-set spread_mean [mean $spread_arrivals]
-set spread_outliers 0
-foreach arrival $spread_arrivals {
-  if {$arrival < $spread_low || $arrival > $spread_high} {
-    incr spread_outliers
+set spread_window 0.36
+set held 0
+set first 0
+for {set last 0} {$last < $spread_count} {incr last} {
+  while {[lindex $spread_arrivals $first] < [lindex $spread_arrivals $last] - $spread_window} {
+    incr first
+  }
+  if {$last - $first + 1 > $held} {
+    set held [expr {$last - $first + 1}]
+    set spread_low [lindex $spread_arrivals $first]
   }
 }
-
-# The sinks from the 1st to the 99th percentile span about 0.4 ns, and a
-# band drawn from them finds a few sinks beyond it in every round, so a top
-# whose sinks span 0.44 ns or less is left as it is.
-set spread_limit 0.44
-if {[lindex $spread_arrivals end] - [lindex $spread_arrivals 0] <= $spread_limit} {
+set spread_high [expr {$spread_low + $spread_window}]
+set spread_mean [mean $spread_arrivals]
+set spread_outliers [expr {$spread_count - $held}]
+if {[lindex $spread_arrivals end] - [lindex $spread_arrivals 0] <= 0.4} {
   set spread_outliers 0
 }
 puts [format "repair: top clk sinks from %.3f to %.3f ns (spread %.3f ns), mean %.3f ns, %d to mend outside %.3f to %.3f ns" \
@@ -334,9 +337,9 @@ if {$spread_outliers} {
     if {!$leaf || ![llength $sinks]} {
       continue
     }
-    set earliest [tcl::mathfunc::min {*}[lmap pin $sinks { get_property [dict get $::spread_sinks $pin] arrival_max_rise }]]
+    set latest [tcl::mathfunc::max {*}[lmap pin $sinks { get_property [dict get $::spread_sinks $pin] arrival_max_rise }]]
     set inst [$driver getInst]
-    if {$earliest > $spread_high && [llength [free_tree_path $inst]]} {
+    if {$latest > $spread_high && [llength [free_tree_path $inst]]} {
       dict lappend late [[[$inst findITerm A] getNet] getName] [list $inst $sinks]
     }
   }
@@ -748,10 +751,38 @@ puts "repair: $index diodes beside gates near the antenna limit"
 # timing across both levels read a top scan stitch at fast 51 ps worse than
 # the top's own sign-off did, so hold is repaired with 80 ps in hand.
 repair_design -slew_margin 10 -cap_margin 10
-if {[sta::endpoint_violation_count max]} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+# The resizer builds a changed net's tree from its global route, which the
+# router takes over from the detailed wires. That route can miss some of the
+# net's pins, and repair_timing then stops with RSZ-0074. Such a net keeps its
+# detailed route, is left out of the repair as dont_touch, and the repair runs
+# again, at most 10 times. Any other error stops the round.
+proc repair_timing_around_broken_routes {args} {
+  set kept {}
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {repair_timing {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} $output -> net_name]
+        || [lsearch -exact $kept $net_name] >= 0 || [llength $kept] >= 10} {
+      error "repair: repair_timing $args stopped: $message"
+    }
+    set_dont_touch [get_nets [string map {[ \\[ ] \\]} $net_name]]
+    lappend kept $net_name
+    puts "repair: net $net_name has a global route that misses some of its pins, keeps its detailed route and is left out of the repair"
+  }
+  foreach net_name $kept {
+    unset_dont_touch [get_nets [string map {[ \\[ ] \\]} $net_name]]
+  }
+  puts "repair: [llength $kept] nets left out of repair_timing $args for their global routes"
 }
-repair_timing -hold -hold_margin 0.08
+if {[sta::endpoint_violation_count max]} {
+  repair_timing_around_broken_routes -setup -setup_margin 0.05 -repair_tns 100
+}
+repair_timing_around_broken_routes -hold -hold_margin 0.08
 
 # Only new and resized cells move in legalization. A buffer that the resizer
 # puts over a partition can be far from a free site, hence the wide window.
