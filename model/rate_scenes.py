@@ -1,22 +1,39 @@
 #!/usr/bin/env python3
-"""Write random four-corner-radar scenes with every bin passing, one testbench case each."""
+"""Write four-corner-radar scenes with every bin passing, one testbench case each."""
 
 import argparse
 import random
 import sys
 from fractions import Fraction
+from itertools import chain
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from dbs_model import SENSORS  # noqa: E402
-from gen_cases import Case, corner_scene, fixed, norm, scaled  # noqa: E402
+from gen_cases import ONE, Case, corner_scene, fixed, norm, scaled  # noqa: E402
 
 # middle of cell (64, 64), as in the scenes of hotspot
 CENTER = (Fraction(129, 2), Fraction(129, 2))
 
 # (D / 2, G) pairs of the required use
 SHAPES = [(64, 128), (128, 64)]
+
+# Three of the slowest cars known in the class, run on every call beside the random scenes.
+# Each has D = 256 and G = 64 and is given as its magnitude seed, heading (hc, hs) and the four
+# poses (pos_x, pos_y in 1/4096 cells, side).
+CARS = {
+    "car_p": (901, -410, 103, [(229734, 259081, 1), (236241, 284982, 1), (292143, 243402, 0), (298650, 269303, 0)]),
+    "car_q": (902, 420, -157, [(292498, 271015, 0), (281082, 240475, 1), (247302, 287909, 0), (235886, 257369, 1)]),
+    "car_r": (903, -709, -38, [(230109, 246142, 1), (228375, 278495, 1), (300009, 249889, 0), (298275, 282242, 0)]),
+}
+
+
+def geometry(seed, half, gates, length, width, hc, hs, poses):
+    sides = "".join(str(side) for _, _, side in poses)
+    return (f"seed {seed:3d}  D {2 * half:3d}  G {gates:3d}  length {float(length):4.1f}  "
+            f"width {float(width):3.1f}  hc {hc:5d}  hs {hs:5d}  gate {float(norm(hc, hs)) / ONE:.3f}  "
+            f"sides {sides}")
 
 
 def scene(seed):
@@ -48,11 +65,22 @@ def scene(seed):
 
     case = Case(f"scene_{seed:03d}", seed=seed)
     corner_scene(case, rng, half, gates, hc, hs, poses)
-    sides = "".join(str(side) for _, _, side in poses)
-    geometry = (f"seed {seed:3d}  D {2 * half:3d}  G {gates:3d}  length {float(length):4.1f}  "
-                f"width {float(width):3.1f}  hc {hc:5d}  hs {hs:5d}  gate {float(norm(hc, hs)) / 4096:.3f}  "
-                f"sides {sides}")
-    return case, geometry
+    return case, geometry(seed, half, gates, length, width, hc, hs, poses)
+
+
+def car(name):
+    """Case and geometry of a fixed car. Its length and width are the spread of the poses along and
+    across the heading."""
+    seed, hc, hs, poses = CARS[name]
+    size = norm(hc, hs)
+    along = [(x * hc + y * hs) / size / ONE for x, y, _ in poses]
+    across = [(y * hc - x * hs) / size / ONE for x, y, _ in poses]
+    length = max(along) - min(along)
+    width = max(across) - min(across)
+
+    case = Case(name, seed=seed)
+    corner_scene(case, random.Random(seed), 128, 64, hc, hs, poses)
+    return case, geometry(seed, 128, 64, length, width, hc, hs, poses)
 
 
 def main():
@@ -61,14 +89,14 @@ def main():
     parser.add_argument("--seeds", type=int, default=64, help="scenes 1 to SEEDS")
     args = parser.parse_args()
 
+    scenes = chain((car(name) for name in CARS), (scene(seed) for seed in range(1, args.seeds + 1)))
     lines = []
-    for seed in range(1, args.seeds + 1):
-        case, geometry = scene(seed)
+    for case, line in scenes:
         folder = args.folder / case.name
         folder.mkdir(parents=True, exist_ok=True)
         for name, text in case.files().items():
             (folder / name).write_text(text)
-        lines.append(f"{case.name}  {geometry}\n")
+        lines.append(f"{case.name}  {line}\n")
     (args.folder / "scenes.txt").write_text("".join(lines))
     return 0
 

@@ -115,8 +115,13 @@ antenna-strict-sample:
 	  echo "antenna-strict-sample: the 20 um plate passed"; exit 1; \
 	fi
 
-# Update rate of random four-corner-radar scenes, outside CI
-.PHONY: rate-scenes
+# Update rate of four-corner-radar scenes, outside CI
+RATE_SWEEP_SCENES ?= 384
+
+.PHONY: rate-scenes rate-sweep
 
 rate-scenes:
 	bash scripts/rate_scenes.sh --work $(CHECKS_WORK)/rate_scenes
+
+rate-sweep:
+	bash scripts/rate_scenes.sh --scenes $(RATE_SWEEP_SCENES) --work $(CHECKS_WORK)/rate_sweep

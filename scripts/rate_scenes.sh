@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Update rate of random four-corner-radar scenes with every bin passing, on the RTL
+# Update rate of four-corner-radar scenes with every bin passing, on the RTL
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,6 +12,7 @@ while [ $# -gt 0 ]; do
     *) echo "usage: $0 [--work folder] [--scenes N]" >&2; exit 2 ;;
   esac
 done
+[[ "$scenes" =~ ^[0-9]+$ ]] || { echo "$0: --scenes takes a count, not '$scenes'" >&2; exit 2; }
 
 fail() {
   echo "RATE SCENES FAIL: $*"
@@ -22,8 +23,12 @@ rm -rf "$work"
 mkdir -p "$work/tests/cases"
 root=$(pwd)
 
-# scenes 1 to N, the same set on every run
+# cars P, Q and R, then scenes 1 to N, the same set on every run
 python3 model/rate_scenes.py --seeds "$scenes" "$work/tests/cases" || fail "the scenes could not be written"
+for name in car_p car_q car_r; do
+  grep -q "^$name " "$work/tests/cases/scenes.txt" || fail "$name is missing from the scenes"
+done
+total=$(wc -l < "$work/tests/cases/scenes.txt")
 
 # the top bench, built as the update latency check builds its own
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -71,7 +76,9 @@ read -r below broken lowest <<< "$(awk 'NR > 1 {
   }
   END { printf "%d %d %s\n", below, broken, lowest == "" ? "none" : lowest " (" name ")" }' "$rows")"
 
-echo "lowest $lowest, $below of $scenes scenes below 2.5 updates per cycle, table in $table"
+awk 'NR > 1 && $11 != "-" && 2 * $12 < 5 * $13 { print $11, $1 }' "$rows" | sort -n |
+  awk '{ printf "%s%s %s", (NR > 1 ? ", " : "below 2.5, lowest first: "), $2, $1 } END { if (NR) print "" }'
+echo "lowest $lowest, $below of $total scenes below 2.5 updates per cycle, table in $table"
 [ "$broken" -eq 0 ] || fail "$broken runs ended without BENCH PASS or printed no figure"
-[ "$below" -eq 0 ] || fail "$below of $scenes scenes are below 2.5 updates per cycle"
+[ "$below" -eq 0 ] || fail "$below of $total scenes are below 2.5 updates per cycle"
 echo "RATE SCENES PASS"
