@@ -49,7 +49,10 @@ set report [setting FLAT_REPORT build/checks/flat_timing_$corner.rpt]
 
 # Liberty of the corner
 # Each corner has a session of its own, because with several corners loaded a
-# macro's clock-to-output takes the slow corner's value in every view.
+# macro's clock-to-output takes the slow corner's value in every view. The
+# standard cells come from the flow's platform, which the flow and the
+# sign-off command read too. The kit's own copy is a later revision with other
+# tables, and timing on it would not compare with either level's sign-off.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 switch $corner {
   slow {
@@ -64,7 +67,7 @@ switch $corner {
     stop "FLAT_CORNER is $corner, not slow or fast"
   }
 }
-read_liberty [need_file Liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+read_liberty [need_file Liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib]
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
   read_liberty [need_file Liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib]
 }
