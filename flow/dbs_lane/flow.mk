@@ -19,7 +19,9 @@ LANE_OPENROAD = openroad -exit -no_init -no_splash -threads $(LANE_THREADS)
 # ORFS judges its inputs by date and misses hooks and settings. Each stage has a
 # stamp over its hook scripts and over config.mk up to the end of the stage's
 # own section, and a changed stamp removes the results of that stage and of
-# every later one. Synthesis also covers the RTL and the SDC.
+# every later one. Synthesis also covers the RTL and the SDC. A new checkout
+# dates every input after the results, so the results that the stamps keep
+# are then touched in their own order, and ORFS takes them as up to date.
 LANE_CONFIG = flow/dbs_lane/config.mk
 LANE_STAGES = synth floorplan place cts route final
 LANE_SECTION_END_synth = Floorplan
@@ -63,6 +65,7 @@ dbs_lane-stamps:
 	  fi; \
 	  mv $(LANE_WORK)/stamps/$$stage.new $(LANE_WORK)/stamps/$$stage.md5; \
 	done
+	@cd $(LANE_RESULTS) && ls -tr | xargs -r touch
 
 # Stages
 dbs_lane-synth: dbs_lane-stamps

@@ -27,7 +27,9 @@ TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 # stamp over its hook scripts and over config.mk up to the end of the stage's
 # own section, and a changed stamp removes the results of that stage and of
 # every later one. Synthesis covers the RTL and the SDC, and the layout stages
-# the partition's views, its GDS at the end.
+# the partition's views, its GDS at the end. A new checkout dates every input
+# after the results, so the results that the stamps keep are then touched in
+# their own order, and ORFS takes them as up to date.
 TOP_CONFIG = flow/dbs_top/config.mk
 TOP_STAGES = synth layout cts route final
 TOP_SECTION_END_synth = Floorplan
@@ -95,6 +97,7 @@ define top_stamps
 	  fi; \
 	  mv $(TOP_WORK)/stamps/$$stage.new $(TOP_WORK)/stamps/$$stage.md5; \
 	done
+	@cd $(TOP_RESULTS) && ls -tr | xargs -r touch
 endef
 
 dbs_top-stamps:
