@@ -32,7 +32,6 @@ step lane-abstract make dbs_lane-abstract
 {
   step top-final make dbs_top-final TOP_LANE_ABSTRACT=
   step top-repair make dbs_top-repair TOP_LANE_ABSTRACT=
-  step top-signoff signoff run signoff/dbs_top.toml --record --out build/signoff/dbs_top -j 8
 } > "$results/top.log" 2>&1 &
 top=$!
 {
@@ -54,30 +53,49 @@ top=$!
   step xprop-eco make xprop-eco
 } > "$results/lane.log" 2>&1 &
 lane=$!
-wait $top $lane
-cat "$results/lane.log" "$results/top.log"
+wait $top
 
-# own checks of the top and across both levels
-step top-floorplan make dbs_top-check-floorplan TOP_LANE_ABSTRACT=
-step scan-shift-top make scan-shift-top
-step flat-timing make flat-timing
-step flat-timing-sample make flat-timing-sample
-step antenna-strict-top make antenna-strict-top
+# The top's sign-off and its own checks of the layout, side by side. Each
+# sign-off run has its own folder, and the checks only read the routed top.
+step top-signoff signoff run signoff/dbs_top.toml --record --out build/signoff/dbs_top -j 6 \
+  > "$results/top_signoff.log" 2>&1 &
+top_signoff=$!
+{
+  step top-floorplan make dbs_top-check-floorplan TOP_LANE_ABSTRACT=
+  step scan-shift-top make scan-shift-top
+  step antenna-strict-top make antenna-strict-top
+} > "$results/top_checks.log" 2>&1 &
+top_checks=$!
 
-# the top with the changed partition
-step top-eco make dbs_top_eco
-step top-eco-signoff signoff run signoff/dbs_top_eco.toml --record --out build/signoff/dbs_top_eco -j 8
-step scan-shift-top-eco make scan-shift-top-eco
-step flat-timing-eco make flat-timing-eco
-step antenna-strict-top-eco make antenna-strict-top-eco
+# the top with the changed partition, once that partition's views are built
+wait $lane
+{
+  step top-eco make dbs_top_eco
+  step top-eco-signoff signoff run signoff/dbs_top_eco.toml --record --out build/signoff/dbs_top_eco -j 6
+  step scan-shift-top-eco make scan-shift-top-eco
+  step antenna-strict-top-eco make antenna-strict-top-eco
+} > "$results/top_eco.log" 2>&1 &
+top_eco=$!
 
-# the release bars on every level, two at a time
-for pair in "dbs_lane dbs_top" "dbs_lane_eco dbs_top_eco"; do
-  for level in $pair; do
-    step release-$level signoff run signoff/$level.toml --release --out build/signoff/release_$level -j 6 &
-  done
-  wait
+# flat timing across both levels, on what both levels' sign-off runs wrote
+wait $top_signoff
+{
+  step flat-timing make flat-timing
+  step flat-timing-sample make flat-timing-sample
+} > "$results/flat.log" 2>&1
+wait $top_eco
+step flat-timing-eco make flat-timing-eco >> "$results/flat.log" 2>&1
+wait $top_checks
+cat "$results/lane.log" "$results/top.log" "$results/top_signoff.log" "$results/top_checks.log" \
+  "$results/top_eco.log" "$results/flat.log"
+
+# the release bars on every level, side by side
+for level in dbs_lane dbs_top dbs_lane_eco dbs_top_eco; do
+  step release-$level signoff run signoff/$level.toml --release --out build/signoff/release_$level -j 4 \
+    > "$results/release_$level.log" 2>&1 &
 done
+wait
+cat "$results"/release_*.log
 
 echo
 passed=0
