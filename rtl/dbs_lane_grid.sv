@@ -7,9 +7,12 @@ module dbs_lane_grid import dbs_pkg::*; (
   input  logic [1:0]  part_id,
 
   // updates for this partition's banks
-  input  logic        grid_upd_valid,
-  input  logic [29:0] grid_upd_data,
-  output logic [1:0]  grid_upd_credit,
+  // One lane of the port for each bank, so that the crossbar output can send
+  // two updates a cycle. Each lane's y[0], x[2] and y[1] equal part_id and its
+  // bank, so the banks don't read them.
+  input  logic [1:0]       grid_upd_valid,
+  input  logic [1:0][29:0] grid_upd_data,
+  output logic [1:0]       grid_upd_credit,
 
   // readout
   // A response comes out two cycles later than the bank's read latency, one
@@ -32,8 +35,8 @@ module dbs_lane_grid import dbs_pkg::*; (
   output logic        ready
 );
 
-  logic        update_valid;
-  logic [29:0] update_data;
+  logic [1:0]       update_valid;
+  logic [1:0][29:0] update_data;
   logic        far_valid;
   logic [8:0]  far_addr;
   logic [1:0]  far_cell;
@@ -51,10 +54,11 @@ module dbs_lane_grid import dbs_pkg::*; (
 
   logic        scroll_pending;
 
-  // update port register, then one more register toward bank 1
+  // update port registers, one lane per bank, then one more register toward
+  // bank 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_valid <= 1'b0;
+      update_valid <= '0;
       update_data <= '0;
       far_valid <= 1'b0;
       far_addr <= '0;
@@ -63,10 +67,10 @@ module dbs_lane_grid import dbs_pkg::*; (
     end else begin
       update_valid <= grid_upd_valid;
       update_data <= grid_upd_data;
-      far_valid <= update_valid && update_data[24];
-      far_addr <= {update_data[29:25], update_data[22:19]};
-      far_cell <= update_data[17:16];
-      far_increment <= update_data[15:0];
+      far_valid <= update_valid[1];
+      far_addr <= {update_data[1][29:25], update_data[1][22:19]};
+      far_cell <= update_data[1][17:16];
+      far_increment <= update_data[1][15:0];
     end
   end
 
@@ -87,10 +91,10 @@ module dbs_lane_grid import dbs_pkg::*; (
     .rst_n(rst_n),
     .scan_mode(scan_mode),
     .part_id(part_id),
-    .upd_valid(update_valid && !update_data[24]),
-    .upd_addr({update_data[29:25], update_data[22:19]}),
-    .upd_cell(update_data[17:16]),
-    .upd_increment(update_data[15:0]),
+    .upd_valid(update_valid[0]),
+    .upd_addr({update_data[0][29:25], update_data[0][22:19]}),
+    .upd_cell(update_data[0][17:16]),
+    .upd_increment(update_data[0][15:0]),
     .upd_credit(bank_credit[0]),
     .rdo_valid(request_valid && !request_addr[9]),
     .rdo_addr(request_addr[8:0]),
@@ -169,7 +173,7 @@ module dbs_lane_grid import dbs_pkg::*; (
       ready <= 1'b0;
     end else begin
       grid_upd_credit <= bank_credit;
-      bank_idle <= !update_valid && !far_valid && !scroll_pending && idle == 2'b11;
+      bank_idle <= update_valid == '0 && !far_valid && !scroll_pending && idle == 2'b11;
       saturated <= bank_saturated != '0;
       ready <= bank_ready == 2'b11;
     end

@@ -1,19 +1,19 @@
 // Update crossbar: each lane's input holds one head per owner
 // partition {y[0], x[2]} and a pool of updates that the four share, so a busy
-// partition holds up no other, and each partition's output takes one update a
-// cycle from the lanes' heads in turn. Writing the input is the top-side
-// register of the lane port.
+// partition holds up no other. Each partition's output takes up to two updates
+// a cycle from the lanes' heads, one for each bank, in turn. Writing the input
+// is the top-side register of the lane port.
 module dbs_xbar import dbs_pkg::*; (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_mode,
-  input  logic [3:0]       in_valid,
-  input  logic [3:0][29:0] in_data,
-  output logic [3:0][3:0]  in_credit,
-  output logic [3:0]       out_valid,
-  output logic [3:0][29:0] out_data,
-  input  logic [3:0][1:0]  out_credit,
-  output logic             empty
+  input  logic [3:0]            in_valid,
+  input  logic [3:0][29:0]      in_data,
+  output logic [3:0][3:0]       in_credit,
+  output logic [3:0][1:0]       out_valid,
+  output logic [3:0][1:0][29:0] out_data,
+  input  logic [3:0][1:0]       out_credit,
+  output logic                  empty
 );
 
   logic [3:0][3:0]                  occupied;

@@ -1,5 +1,6 @@
-// Crossbar output for one partition. Each cycle it grants one of the four lanes'
-// buffer heads whose bank has a credit, round robin, into the output register.
+// Crossbar output for one partition. Each bank has its own round-robin
+// arbiter over the lanes' heads for that bank, so the output can grant two
+// updates a cycle, one per bank, into the two lanes of the partition port.
 // Bank credits start at the queue depth and come back as pulses.
 module dbs_xbar_output import dbs_pkg::*; (
   input  logic                     clk,
@@ -11,9 +12,9 @@ module dbs_xbar_output import dbs_pkg::*; (
   output logic [3:0]               grant,
   output logic [3:0]               lane_credit,
 
-  // partition port
-  output logic                     out_valid,
-  output logic [UPD_BITS-1:0]      out_data,
+  // partition port, one lane per bank
+  output logic [1:0]               out_valid,
+  output logic [1:0][UPD_BITS-1:0] out_data,
   input  logic [1:0]               out_credit
 );
 
@@ -23,64 +24,73 @@ module dbs_xbar_output import dbs_pkg::*; (
   logic [1:0]                  credit_return;
   logic [1:0][CREDIT_BITS-1:0] bank_credits;
   logic [1:0]                  bank_ready;
-  logic [3:0]                  request;
-  logic [1:0]                  priority_lane;
-  logic [1:0]                  candidate;
-  logic                        granted;
-  logic [1:0]                  granted_lane;
-  logic                        granted_bank;
-  logic [UPD_BITS-1:0]         selected;
+  logic [1:0][3:0]             request;
+  logic [1:0][3:0]             bank_grant;
+  logic [1:0][1:0]             priority_lane;
+  logic [1:0]                  granted;
+  logic [1:0][1:0]             granted_lane;
+  logic [1:0][UPD_BITS-1:0]    selected;
 
-  // requests whose bank can take an update
   assign bank_ready[0] = bank_credits[0] != '0;
   assign bank_ready[1] = bank_credits[1] != '0;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_request
-    assign request[lane] = occupied[lane] && bank_ready[head[lane][BANK_BIT]];
-  end
+  // one arbiter and port lane per bank
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    for (genvar lane = 0; lane < 4; lane++) begin : g_request
+      assign request[bank][lane] = occupied[lane] && head[lane][BANK_BIT] == 1'(bank) && bank_ready[bank];
+    end
 
-  // round robin from priority_lane
-  always_comb begin
-    grant = '0;
-    granted = 1'b0;
-    granted_lane = '0;
-    for (int step = 0; step < 4; step++) begin
-      candidate = priority_lane + 2'(step);
-      if (!granted && request[candidate]) begin
-        grant[candidate] = 1'b1;
-        granted = 1'b1;
-        granted_lane = candidate;
+    // round robin from priority_lane
+    always_comb begin
+      logic [1:0] candidate;
+      bank_grant[bank] = '0;
+      granted[bank] = 1'b0;
+      granted_lane[bank] = '0;
+      for (int step = 0; step < 4; step++) begin
+        candidate = priority_lane[bank] + 2'(step);
+        if (!granted[bank] && request[bank][candidate]) begin
+          bank_grant[bank][candidate] = 1'b1;
+          granted[bank] = 1'b1;
+          granted_lane[bank] = candidate;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        priority_lane[bank] <= '0;
+      end else if (granted[bank]) begin
+        priority_lane[bank] <= granted_lane[bank] + 2'd1;
+      end
+    end
+
+    // selected head, zero when nothing is granted
+    always_comb begin
+      selected[bank] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        selected[bank] = selected[bank] | ({UPD_BITS{bank_grant[bank][lane]}} & head[lane]);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_valid[bank] <= 1'b0;
+        out_data[bank] <= '0;
+      end else begin
+        out_valid[bank] <= granted[bank];
+        out_data[bank] <= selected[bank];
       end
     end
   end
 
+  // A head holds one update for one bank, so the two grants never meet.
+  assign grant = bank_grant[0] | bank_grant[1];
+
+  // credits back to the lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      priority_lane <= '0;
-    end else if (granted) begin
-      priority_lane <= granted_lane + 2'd1;
-    end
-  end
-
-  // selected head, zero when nothing is granted
-  always_comb begin
-    selected = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      selected = selected | ({UPD_BITS{grant[lane]}} & head[lane]);
-    end
-  end
-
-  assign granted_bank = selected[BANK_BIT];
-
-  // output register and credits back to the lanes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_data <= '0;
       lane_credit <= '0;
     end else begin
-      out_valid <= granted;
-      out_data <= selected;
       lane_credit <= grant;
     end
   end
@@ -93,8 +103,8 @@ module dbs_xbar_output import dbs_pkg::*; (
       bank_credits[1] <= CREDIT_BITS'(UPDATE_QUEUE_DEPTH);
     end else begin
       credit_return <= out_credit;
-      bank_credits[0] <= bank_credits[0] - CREDIT_BITS'(granted && !granted_bank) + CREDIT_BITS'(credit_return[0]);
-      bank_credits[1] <= bank_credits[1] - CREDIT_BITS'(granted && granted_bank) + CREDIT_BITS'(credit_return[1]);
+      bank_credits[0] <= bank_credits[0] - CREDIT_BITS'(granted[0]) + CREDIT_BITS'(credit_return[0]);
+      bank_credits[1] <= bank_credits[1] - CREDIT_BITS'(granted[1]) + CREDIT_BITS'(credit_return[1]);
     end
   end
 

@@ -35,7 +35,7 @@ set inputs [get_ports {
   part_id[*]
   bin_valid bin_data[*] bin_last bin_abort
   lane_upd_credit[*]
-  grid_upd_valid grid_upd_data[*]
+  grid_upd_valid[*] grid_upd_data[*]
   rdo_req_valid rdo_req_addr[*]
   cfg_valid cfg_data[*] cfg_last
   frm_cmd_valid frm_cmd[*]

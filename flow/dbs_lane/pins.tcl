@@ -11,7 +11,7 @@ set groups {
   {clk rst_n part_id[*]}
   {bin_valid bin_data[*] bin_last bin_abort bin_credit}
   {lane_upd_valid lane_upd_data[*] lane_upd_credit[*]}
-  {grid_upd_valid grid_upd_data[*] grid_upd_credit[*]}
+  {grid_upd_valid[*] grid_upd_data[*] grid_upd_credit[*]}
   {rdo_req_valid rdo_req_addr[*] rdo_rsp_valid rdo_rsp_data[*]}
   {cfg_valid cfg_data[*] cfg_last}
   {frm_cmd_valid frm_cmd[*] frm_lane_idle frm_bank_idle}
