@@ -18,7 +18,7 @@ module dbs_lane import dbs_pkg::*; (
 
   // updates for this partition's banks
   input  logic [1:0]       grid_upd_valid,
-  input  logic [1:0][29:0] grid_upd_data,
+  input  logic [1:0][26:0] grid_upd_data,
   output logic [1:0]  grid_upd_credit,
 
   // readout, answered 6 cycles after the request and in request order

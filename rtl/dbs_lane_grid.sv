@@ -7,11 +7,9 @@ module dbs_lane_grid import dbs_pkg::*; (
   input  logic [1:0]  part_id,
 
   // updates for this partition's banks
-  // One lane of the port for each bank, so that the crossbar output can send
-  // two updates a cycle. Each lane's y[0], x[2] and y[1] equal part_id and its
-  // bank, so the banks don't read them.
+  // one lane of the port for each bank
   input  logic [1:0]       grid_upd_valid,
-  input  logic [1:0][29:0] grid_upd_data,
+  input  logic [1:0][26:0] grid_upd_data,
   output logic [1:0]       grid_upd_credit,
 
   // readout
@@ -36,7 +34,7 @@ module dbs_lane_grid import dbs_pkg::*; (
 );
 
   logic [1:0]       update_valid;
-  logic [1:0][29:0] update_data;
+  logic [1:0][26:0] update_data;
   logic        far_valid;
   logic [8:0]  far_addr;
   logic [1:0]  far_cell;
@@ -68,7 +66,7 @@ module dbs_lane_grid import dbs_pkg::*; (
       update_valid <= grid_upd_valid;
       update_data <= grid_upd_data;
       far_valid <= update_valid[1];
-      far_addr <= {update_data[1][29:25], update_data[1][22:19]};
+      far_addr <= update_data[1][26:18];
       far_cell <= update_data[1][17:16];
       far_increment <= update_data[1][15:0];
     end
@@ -92,7 +90,7 @@ module dbs_lane_grid import dbs_pkg::*; (
     .scan_mode(scan_mode),
     .part_id(part_id),
     .upd_valid(update_valid[0]),
-    .upd_addr({update_data[0][29:25], update_data[0][22:19]}),
+    .upd_addr(update_data[0][26:18]),
     .upd_cell(update_data[0][17:16]),
     .upd_increment(update_data[0][15:0]),
     .upd_credit(bank_credit[0]),

@@ -11,6 +11,10 @@ package dbs_pkg;
   // update: {y[6:0], x[6:0], increment[15:0]}
   localparam int UPD_BITS = 30;
 
+  // update in one bank's lane of a partition's grid port, without the
+  // partition and bank bits: {y[6:2], x[6:3], x[1:0], increment[15:0]}
+  localparam int GRID_UPD_BITS = 27;
+
   // per-bank update queue, 4 to 16 entries
   localparam int UPDATE_QUEUE_DEPTH = 9;
 

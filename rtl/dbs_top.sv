@@ -63,7 +63,7 @@ module dbs_top (
   logic [3:0][29:0]      lane_upd_data;
   logic [3:0][3:0]       lane_upd_credit;
   logic [3:0][1:0]       grid_upd_valid;
-  logic [3:0][1:0][29:0] grid_upd_data;
+  logic [3:0][1:0][26:0] grid_upd_data;
   logic [3:0][1:0]       grid_upd_credit;
   logic [3:0]            rdo_req_valid;
   logic [9:0]            rdo_req_addr;

@@ -11,7 +11,7 @@ module dbs_xbar import dbs_pkg::*; (
   input  logic [3:0][29:0]      in_data,
   output logic [3:0][3:0]       in_credit,
   output logic [3:0][1:0]       out_valid,
-  output logic [3:0][1:0][29:0] out_data,
+  output logic [3:0][1:0][26:0] out_data,
   input  logic [3:0][1:0]       out_credit,
   output logic                  empty
 );

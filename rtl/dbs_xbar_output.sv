@@ -13,8 +13,8 @@ module dbs_xbar_output import dbs_pkg::*; (
   output logic [3:0]               lane_credit,
 
   // partition port, one lane per bank
-  output logic [1:0]               out_valid,
-  output logic [1:0][UPD_BITS-1:0] out_data,
+  output logic [1:0]                    out_valid,
+  output logic [1:0][GRID_UPD_BITS-1:0] out_data,
   input  logic [1:0]               out_credit
 );
 
@@ -78,7 +78,7 @@ module dbs_xbar_output import dbs_pkg::*; (
         out_data[bank] <= '0;
       end else begin
         out_valid[bank] <= granted[bank];
-        out_data[bank] <= selected[bank];
+        out_data[bank] <= {selected[bank][29:25], selected[bank][22:19], selected[bank][17:0]};
       end
     end
   end

@@ -99,11 +99,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "core reset, released through the partition's own reset synchronizer"
 
-[[allow]]
-what = "unread_input"
-names = ["grid_upd_data[18]", "grid_upd_data[23]", "grid_upd_data[24]", "grid_upd_data[48]", "grid_upd_data[53]", "grid_upd_data[54]"]
-reason = "y[0] and x[2] of an update's cell name its partition and y[1] its bank, so in each lane of a partition's grid port (bits 0 to 29 for bank 0, 30 to 59 for bank 1) they always equal its part_id and the lane's bank, and the banks don't read them"
-
 # Power from the frozen workload run, which the patched bench still has
 [power]
 workload = "+test=workload"
