@@ -8,9 +8,9 @@ What is measured
 
 An update leaves a lane when the partition's output register ``u_laneN.lane_upd_valid`` is high. It reaches its bank when ``upd_valid`` of the queue ``u_laneP.u_grid.u_bankB.u_queue`` is high, which writes it into a free slot on the next edge. The queue has no ready, so these two strobes are the whole handshake. The latency is the number of clock edges from the edge that loads the lane's output register to the edge that writes the queue slot. It therefore matches the cycle numbers of the specification's table, 4 to bank 0 and 5 to bank 1.
 
-The queue sees only the word address, the cell and the increment. The testbench rebuilds the 30-bit update from them with the partition ({y[0], x[2]}) and the bank (y[1]), and pairs it with the oldest update of the same value on its way to that partition. This is exact for one lane's updates, because their crossbar buffer keeps their order. A core reset drops every update on its way, as the RTL does.
+The queue sees only the word address, the cell and the increment. The testbench rebuilds the 30-bit update from them with the partition ({y[0], x[2]}) and the bank (y[1]), and pairs it with the oldest update of the same value on its way to that partition. One lane's updates can overtake each other only in its crossbar pool, and every update that waits there counts as contended, so a wrong pairing can only move the contended figure. A core reset drops every update on its way, as the RTL does.
 
-Updates meet at their partition's crossbar output, which grants one update a cycle, and only to a bank with a credit. Both banks of a partition share that output, so contention is judged per partition. A partition is disturbed in any cycle in which updates from two or more lanes are on their way to it, or in which one of its updates waits for a bank whose credit count is zero (``bank_ready`` low at the crossbar output). It stays disturbed until nothing is on its way to it, because a lane's later updates queue behind one that was held up. Every update on its way to a disturbed partition is left out of the bound. The wait for a lane credit comes before the update leaves the lane, so it is not part of the path.
+Updates meet at their partition's crossbar output, which has a round-robin arbiter for each bank and grants it only while that bank has a credit, so contention is judged per bank. A bank is disturbed in any cycle in which updates from two or more lanes are on their way to it, or in which one of them waits while its credit count is zero (``bank_ready`` low at the crossbar output). It stays disturbed until nothing is on its way to it. Every update on its way to a disturbed bank is left out of the bound, and so is every later update of the same lane for the same partition, because the lane's crossbar input keeps one head for both banks of a partition. The wait for a lane credit comes before the update leaves the lane, so it is not part of the path.
 
 .. list-table::
    :header-rows: 1
@@ -98,17 +98,17 @@ The script builds the testbench on the RTL with the kit's SRAM and cell models, 
      - Verdict
    * - workload
      - 5
-     - 2,323
+     - 2,615
      - 24,576
      - 5
-     - 29
+     - 214
      - BENCH PASS
    * - random
      - 5
-     - 2,030
+     - 2,640
      - 4,405
      - 5
-     - 17
+     - 116
      - BENCH PASS
    * - workload
      - 3
@@ -119,34 +119,29 @@ The script builds the testbench on the RTL with the kit's SRAM and cell models, 
      - BENCH FAIL
    * - hotspot
      - 5
-     - 0
-     - 10,240
-     - none
-     - 23
-     - BENCH FAIL
+     - 25,075
+     - 141,312
+     - 5
+     - 9,126
+     - BENCH PASS
 
 Every measured update took exactly 4 cycles to bank 0 or 5 to bank 1. In the workload run, for example::
 
-   update latency: 2323 of 24576 queued updates measured without contention, longest 5 cycles, bound 5, longest with contention 29
-   update latency: 4 cycles, 1226 updates
-   update latency: 5 cycles, 1097 updates
+   update latency: 2615 of 24576 queued updates measured without contention, longest 5 cycles, bound 5, longest with contention 214
+   update latency: 4 cycles, 1424 updates
+   update latency: 5 cycles, 1191 updates
    3 of 3 frames ended, 3 checked, 0 errors
    BENCH PASS
 
 With a bound of 3 the run fails on its first measured updates::
 
    ERROR at core cycle 658: update 1c3b00a9 from lane 3 reached the queue of partition 0 bank 0 after 4 cycles, bound 3
-   ERROR at core cycle 659: update 21c90020 from lane 1 reached the queue of partition 2 bank 1 after 5 cycles, bound 3
-   stopped after 31 errors
-   0 of 3 frames ended, 3 checked, 31 errors
+   ERROR at core cycle 658: update 244500a8 from lane 0 reached the queue of partition 1 bank 0 after 4 cycles, bound 3
+   stopped after 30 errors
+   0 of 3 frames ended, 3 checked, 30 errors
    BENCH FAIL
 
-The hotspot case sends every bin of all four lanes to partition 0, so every update contends and the rule on measuring something fails::
-
-   ERROR at core cycle 24833: 10240 updates left the lanes and none was measured without contention
-   BENCH FAIL
-
-The other nine runs of the top-level testbench pass with the bound of 5, and over all eleven runs that carry uncontended traffic 9,983 updates were measured, none over 5 cycles. The pairing, delivery and verdict rules were each seen to fail once in a scratch copy of the testbench with one line changed. Recording no update from lane 0 gave ``update 244500a8 entered the queue of partition 1 bank 0 but left no lane``. Ignoring the queues of bank 1 gave ``12273 updates left a lane and never reached a bank queue``. Disabling the summary gave ``the bench passed before the update latency was judged`` and ``BENCH FAIL`` after the bench's own pass line.
+Every one of the twelve runs of the top-level testbench passes with the bound of 5, and over all twelve 39,553 updates were measured without contention, none over 5 cycles on the RTL of the crossbar's per-bank grants. The pairing, delivery and verdict rules were each seen to fail once in a scratch copy of the testbench with one line changed. Recording no update from lane 0 gave ``update 244500a8 entered the queue of partition 1 bank 0 but left no lane``. Ignoring the queues of bank 1 gave ``12273 updates left a lane and never reached a bank queue``. Disabling the summary gave ``the bench passed before the update latency was judged`` and ``BENCH FAIL`` after the bench's own pass line.
 
 What is not checked
 -------------------

@@ -59,7 +59,7 @@ module dbs_top_latency_tb;
   } flight_entry;
 
   flight_entry flight [4][$];
-  logic [3:0] disturbed = '0;
+  logic [3:0][1:0] disturbed = '0;
   int bound = DEFAULT_BOUND;
   longint edges = 0;
   longint sent = 0;
@@ -78,9 +78,9 @@ module dbs_top_latency_tb;
   // to the one that writes the queue slot, so the uncontended path is 4 to bank 0
   // and 5 to bank 1. Updates are paired by value, oldest first. A lane's updates
   // for one partition can overtake each other in its crossbar input only after
-  // their head there has waited for the output, and that marks the partition
-  // contended until nothing is on its way to it, so pairing two equal updates
-  // the wrong way round can only move the contended figure.
+  // their head there has waited for the output, and that marks every later
+  // update of the lane for that partition contended, so pairing two equal
+  // updates the wrong way round can only move the contended figure.
   always @(posedge bench.clk) begin
     edges++;
 
@@ -103,21 +103,34 @@ module dbs_top_latency_tb;
         end
       end
 
-      // Both banks of a partition share one crossbar output, so contention is
-      // judged per partition. It lasts until nothing is on its way there,
-      // because a lane's later updates wait behind one that was held up.
+      // Each bank has its own arbiter, port lane and credit counter at the
+      // crossbar output, so contention is judged per bank. It lasts until
+      // nothing is on its way to that bank, because a lane's later updates
+      // wait behind one that was held up.
       for (int part = 0; part < 4; part++) begin
-        logic [3:0] lanes;
-        logic held;
-        lanes = '0;
-        held = 1'b0;
-        foreach (flight[part][k]) begin
-          lanes[flight[part][k].lane] = 1'b1;
-          if (!bank_ready[part][flight[part][k].data[24]]) held = 1'b1;
+        logic [3:0] behind;
+
+        for (int bank = 0; bank < 2; bank++) begin
+          logic [3:0] lanes;
+          lanes = '0;
+          foreach (flight[part][k]) begin
+            if (flight[part][k].data[24] == 1'(bank)) lanes[flight[part][k].lane] = 1'b1;
+          end
+          if ($countones(lanes) > 1 || (lanes != '0 && !bank_ready[part][bank])) disturbed[part][bank] = 1'b1;
+          if (disturbed[part][bank]) begin
+            foreach (flight[part][k]) begin
+              if (flight[part][k].data[24] == 1'(bank)) flight[part][k].contended = 1'b1;
+            end
+          end
         end
-        if ($countones(lanes) > 1 || held) disturbed[part] = 1'b1;
-        if (disturbed[part]) begin
-          foreach (flight[part][k]) flight[part][k].contended = 1'b1;
+
+        // An update also waits behind an older one of its lane that was held
+        // up at the other bank, because the lane's crossbar input keeps one
+        // head for both banks of a partition.
+        behind = '0;
+        foreach (flight[part][k]) begin
+          if (behind[flight[part][k].lane]) flight[part][k].contended = 1'b1;
+          if (flight[part][k].contended) behind[flight[part][k].lane] = 1'b1;
         end
       end
 
@@ -153,7 +166,16 @@ module dbs_top_latency_tb;
             end
           end
         end
-        if (flight[part].size() == 0) disturbed[part] = 1'b0;
+
+        // bank quiet again
+        for (int bank = 0; bank < 2; bank++) begin
+          logic busy;
+          busy = 1'b0;
+          foreach (flight[part][k]) begin
+            if (flight[part][k].data[24] == 1'(bank)) busy = 1'b1;
+          end
+          if (!busy) disturbed[part][bank] = 1'b0;
+        end
       end
     end
   end
