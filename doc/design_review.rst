@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second reading of the plan against the requirements added the cases from D1 on. The update-rate change after release 1.1 was reviewed the same way, twice, and its shared lane credits once more, which gave the U rows. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second reading of the plan against the requirements added the cases from D1 on. The update-rate change after release 1.1 was reviewed the same way, twice, and its shared lane credits once more, which gave rows U1 to U5. The rate sweep's cars P, Q and R gave U6, and the review of its fix, the crossbar's per-bank grants, gave U7 to U9. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +95,8 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - U1
      - Four corner radars around a car with every bin passing (scene A: D = 128, G = 128, 0.10 cells a range gate; scene B: D = 256, G = 64, 0.20) gave 2.432 and 2.358 updates per cycle, and 34 of 64 random cars of that kind fell below 2.5. The lanes start together and their updates meet at one partition's output for long stretches. A lane with only the 4 credits of its loop stalled whole at its first update for the busy partition, while the other outputs idled, and 8 bank credits left little of each queue for the bank to pick runs from.
      - High
-     - 24 lane credits shared by the four destinations, a crossbar input per lane with a head per destination and a 23-entry pool that the destinations share, and a queue depth of 9 (see U2). Every car reaches 2.5 (lowest 2.574).
-     - ``hotspot`` frames 2 and 3 (fail below 2.5), ``make rate-scenes`` (64 cars)
+     - 24 lane credits shared by the four destinations, a crossbar input per lane with a head per destination and a 23-entry pool that the destinations share, and a queue depth of 9 (see U2). With the per-bank grants of U6, every scene of the table reaches 2.5, the lowest being car Q at 2.694 (run rate-3 of the update-rate record).
+     - ``hotspot`` frames 2 and 3 (fail below 2.5), ``make rate-scenes`` (cars P, Q and R and 64 random cars)
    * - U2
      - On the 4 cars still below 2.5 a lane waits for a credit in up to 42% of the frame's cycles, while each crossbar output has nothing to grant in 35 to 47% of them and no bank queue fills, so the lane's stall at its first update for a busy partition is still the limit. 16 credits and 16-entry buffers per lane and destination bring every car to 2.5 (lowest 2.522), but the top then synthesizes to 38,785 cells against its limit of 26,000. Sort queues of 8 per destination inside the lane cost about 20% more partition area than its fixed outline holds at the start utilization.
      - High
@@ -115,5 +115,25 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - U5
      - The top's 25,186 cells leave 814 below its limit of 26,000, and the pools and their read multiplexers are most of the growth.
      - Low
-     - None. The count is the synthesized count with buffers, the one that sign-off's synthesis reports.
+     - None. The count is the synthesized count with buffers, the one that sign-off's synthesis reports. See U7 for the count now.
      - Sign-off's synthesis count of the top
+   * - U6
+     - With every bin passing, cars of the sweep's class with D = 256 and G = 64 fell below 2.5. Cars P, Q and R gave 2.375, 2.385 and 2.441, and 1 of 384 random cars gave 2.447. Each crossbar output took one update a cycle, so two lanes sending long runs to one partition shared it, and each lane's 24 credits all sat in updates for it. On car P lanes 0, 1 and 3 had no credit in 8,311 to 11,165 cycles, while each output had nothing to grant in 6,693 to 11,955 of the frame's 27,552 cycles. 48 lane credits gave 2.446 on P and do not fit the top's cell limit.
+     - High
+     - Each crossbar output has a round-robin arbiter and a credit counter for each bank, and the partition's grid port has a lane for each bank (``grid_upd_valid[1:0]``, ``grid_upd_data[53:0]``), so two lanes' runs to the two banks of one partition move together. P, Q and R give 3.250, 2.694 and 2.746, and the update path without contention stays at 4 and 5 cycles.
+     - ``make rate-scenes`` (cars P, Q and R, which fail below 2.5, and 64 random cars), ``make rate-sweep`` (384 random cars), ``scripts/update_latency.sh``
+   * - U7
+     - The per-bank grants add 702 cells at the top, which then synthesizes to 25,888 cells, 112 below its limit of 26,000, while its refill path still needs timing work.
+     - Medium
+     - The port lanes drop the partition and bank bits (U8), and the top comes to 25,810 cells, 190 below the limit.
+     - Sign-off's synthesis count of the top
+   * - U8
+     - Each 30-bit lane of the grid port carried y[0], x[2] and y[1], which the partition does not read, so every crossbar output kept flops that drove 1.3 to 1.95 mm of wire into unread pins.
+     - Low
+     - Each lane carries 27 bits, {y[6:2], x[6:3], x[1:0], increment}, so the port has 56 pins and the top 100 more wires to the partitions, not 124.
+     - The sign-off command's design check, with no unread input allowed
+   * - U9
+     - A pool refills a head only when it is empty at the start of a cycle, so a stalled lane's backlog for one bank leaves at one update every two cycles. With lanes 0 and 1 out of credits and 10 updates pooled each for banks 0 and 1 of one partition, the 20 updates take about 40 cycles, not 20.
+     - Low
+     - None, since every scene of the table reaches 2.5. The specification's Throughput says so.
+     - ``make rate-scenes``, ``make rate-sweep``

@@ -174,7 +174,7 @@ Each bin of the current spectrum goes through these steps, in integer arithmetic
 
 A bin that passes every step becomes an update of grid cell (x, y) = (cx mod 128, cy mod 128) by m. Note that m = 0 passes a threshold of 0 and makes an update that adds nothing.
 
-A lane takes one bin per core cycle, one sensor word every two cycles, while its updates can leave. Each update goes to the partition that owns its cell (see Grid). The lane holds 24 credits, which serve updates for any partition, one for each update that the lane's input in the crossbar can hold. That input keeps at most one update for each partition where the partition's crossbar output can see it, and the others in a pool that the four partitions share. Each partition's crossbar output takes one update per cycle from the four lanes' inputs, round robin, and only while the bank that the update is for has room in its queue. A lane's updates may leave its input in any order, also when they are for one partition. When the lane has no credit left, the whole lane stalls: it takes no bin until a credit comes back. Without such a stall a lane takes exactly T / 2 words in a frame timeout of T cycles, counted from the cycle in which it receives the start. When lanes' updates meet at one partition's output, or a bank's queue is full, it takes fewer.
+A lane takes one bin per core cycle, one sensor word every two cycles, while its updates can leave. Each update goes to the partition that owns its cell (see Grid). The lane holds 24 credits, which serve updates for any partition, one for each update that the lane's input in the crossbar can hold. That input keeps at most one update for each partition where the partition's crossbar output can see it, and the others in a pool that the four partitions share. Each partition's crossbar output takes up to two updates per cycle from the four lanes' inputs, one for each of the partition's banks. For each bank it takes the lanes in turn, and only while that bank has room in its queue. A lane's updates may leave its input in any order, also when they are for one partition. When the lane has no credit left, the whole lane stalls: it takes no bin until a credit comes back. Without such a stall a lane takes exactly T / 2 words in a frame timeout of T cycles, counted from the cycle in which it receives the start. When lanes' updates meet at one partition's output, or a bank's queue is full, it takes fewer.
 
 Grid
 ----
@@ -356,9 +356,9 @@ The partition ``dbs_lane`` holds lane i and the banks of partition i, where i is
    * - ``lane_upd_credit[3:0]``
      - in
      - One pulse for each of the lane's updates that partition k's crossbar output takes (bit k); 24 credits in all, for updates to any partition
-   * - ``grid_upd_valid``, ``grid_upd_data[29:0]``
+   * - ``grid_upd_valid[1:0]``, ``grid_upd_data[53:0]``
      - in
-     - An update for one of this partition's banks
+     - Up to two updates, one for each of this partition's banks. Bit b of ``grid_upd_valid`` and ``grid_upd_data[27b+26:27b]`` carry the update for bank b as {y[6:2], x[6:3], x[1:0], m}, without the partition and bank bits
    * - ``grid_upd_credit[1:0]``
      - out
      - One pulse for each update that leaves bank b's queue (bit b); the queue holds ``UPDATE_QUEUE_DEPTH`` updates

@@ -77,16 +77,16 @@ Every interface between a partition and the top is registered on both sides, wit
    * - 4
      - Queue of bank 0 (bank 1 one cycle later, behind a register across the partition)
 
-The frame-end drain relies on this bound of 5 cycles. A lane credit goes round in 4 cycles (lane output register, crossbar input, top credit register, partition credit register), so 4 credits let a lane send one update every cycle. The lane holds 24. An update goes into the pool only while its own head is taken, so the pool needs one entry less than the lane's credits, 23, and assertions in the input check that no update reaches a full pool and that a lane never has more than 24 updates in the top. The 20 credits beyond the loop's 4 let a lane run ahead of a partition whose output is busy with other lanes. Under contention an update can wait in the pool for hundreds of cycles (585 at most in the workload run) and can be overtaken by later updates for its partition, which is allowed because increments are unsigned and their order does not change a cell (Interface, Grid). Each crossbar output keeps one credit counter per bank, sized to the bank's queue.
+The frame-end drain relies on this bound of 5 cycles. A lane credit goes round in 4 cycles (lane output register, crossbar input, top credit register, partition credit register), so 4 credits let a lane send one update every cycle. The lane holds 24. An update goes into the pool only while its own head is taken, so the pool needs one entry less than the lane's credits, 23, and assertions in the input check that no update reaches a full pool and that a lane never has more than 24 updates in the top. The 20 credits beyond the loop's 4 let a lane run ahead of a partition whose output is busy with other lanes. Under contention an update can wait in the pool for hundreds of cycles (585 at most in the workload run) and can be overtaken by later updates for its partition, which is allowed because increments are unsigned and their order does not change a cell (Interface, Grid). Each crossbar output keeps one credit counter per bank, sized to the bank's queue, and grants each bank's update from the lanes' heads in turn into that bank's lane of the partition's grid port, so two updates for one partition, one for each bank, can leave in one cycle.
 
 Throughput
 ----------
 
-Each bank's port does one read or one write per cycle. A word costs one read and one write however many of its updates merge, so a bank takes one update per cycle on a run of updates to one word and one every two cycles on distinct words. Eight banks therefore take at least 4 distinct-word updates per cycle, against a target of 2.5. The crossbar's four outputs take one update per cycle each, which also bounds the rate at 4, and at 1 while all four lanes send to one partition.
+Each bank's port does one read or one write per cycle. A word costs one read and one write however many of its updates merge, so a bank takes one update per cycle on a run of updates to one word and one every two cycles on distinct words. Eight banks therefore take at least 4 distinct-word updates per cycle, against a target of 2.5. Each crossbar output has an arbiter for each bank of its partition and a port lane for each, so it takes up to two updates per cycle, and the outputs bound the rate at 8, and at 2 while all four lanes send to one partition.
 
-That last bound is what limits scenes of the required use. The four corner radars start their spectra together, and their arcs of cells lie a few cells apart, so for long stretches two or all four lanes send to one partition while other partitions' outputs have nothing to do. Near the car most consecutive bins of a lane fall in one cell. A lane stalls when all its credits are out (see Data path), so the rate depends on how far a lane can run ahead of a busy partition and how many updates a bank can pick its runs from. Each lane therefore holds 24 credits that its four destinations share, against the 4 that its credit loop needs, and each bank queue holds 9 updates, since the bank's credit loop of about 7 cycles keeps most of a shallower queue's credits in transit.
+That last bound is what limits scenes of the required use. The four corner radars start their spectra together, and their arcs of cells lie a few cells apart, so for long stretches two or all four lanes send to one partition while other partitions' outputs have nothing to do. Near the car most consecutive bins of a lane fall in one cell, so a lane sends long runs to one bank. Two lanes' runs to the two banks of one partition both move at one update per cycle, and only runs to one bank share it. A lane stalls when all its credits are out (see Data path), so the rate depends on how far a lane can run ahead of a busy bank and how many updates a bank can pick its runs from. Each lane therefore holds 24 credits that its four destinations share, against the 4 that its credit loop needs, and each bank queue holds 9 updates, since the bank's credit loop of about 7 cycles keeps most of a shallower queue's credits in transit.
 
-The measured figure is the updates applied in a frame divided by the core cycles from the frame start to the first readout beat, with every bin passing and ``rd_tready`` held at 1. It must reach 2.5 on every scene in this table. The rate frames of the testbench fail below 2.5, and ``make rate-scenes`` fails when any of its scenes does.
+The measured figure is the updates applied in a frame divided by the core cycles from the frame start to the first readout beat, with every bin passing and ``rd_tready`` held at 1. It must reach 2.5 on every scene in this table. The rate frames of the testbench fail below 2.5, and ``make rate-scenes`` and ``make rate-sweep`` fail when any of their scenes does.
 
 .. list-table:: Rate scenes (every bin passes, four radars at the corners of a car at the grid's centre)
    :header-rows: 1
@@ -112,12 +112,12 @@ The measured figure is the updates applied in a frame divided by the core cycles
      - 0.20
      - ``hotspot`` frame 3
    * - Sweep
-     - 64 cars of 10 to 20 x 6 to 9 cells, any heading, both mountings of the sensors' sides, spectra staged before the frame start
+     - Cars of 10 to 20 x 6 to 9 cells, any heading, both mountings of the sensors' sides, spectra staged before the frame start. The fixed cars P, Q and R run with 64 random cars, or with 384 in the wider sweep.
      - 128, 128 or 256, 64
      - 0.10 to 0.20
-     - ``make rate-scenes``
+     - ``make rate-scenes``, ``make rate-sweep``
 
-The design gives 3.422 on the workload and 2.827 and 2.932 on scenes A and B, and every sweep scene reaches 2.5, the lowest at 2.574 (scene 56, D = 256, G = 64; run rate-2 of the update-rate record). On the slowest scenes a lane still waits for a credit in about a third of the cycles, when its pool holds only updates for one busy partition. Scenes outside the table have not been measured.
+The design gives 3.861 on the workload and 3.187 and 3.346 on scenes A and B. In the sweep, cars P, Q and R give 3.250, 2.694 and 2.746, the 64 random cars of ``make rate-scenes`` reach 2.5 with the lowest at 3.013 (scene 50), and the 384 of ``make rate-sweep`` with the lowest at 2.798 (scene 316), all on run rate-3 of the update-rate record. The slowest cars have D = 256 and G = 64. A head that the pool refills is refilled only when it is empty at the start of a cycle (see Data path), so a stalled lane's backlog for one bank leaves at one update every two cycles, and two stalled lanes with backlogs for the two banks of one partition give it one update per cycle, not two. Scenes outside the table have not been measured.
 
 The queue depth ``UPDATE_QUEUE_DEPTH`` is chosen as the depth from 4 to 16 that comes nearest 17,000 cells per partition among the depths at which every scene of the table reaches 2.5. Every depth comes to more than 17,000 cells, so this is the smallest depth that passes, which is 9 (see Sizes).
 
@@ -149,7 +149,7 @@ In the RTL the write buffer is the SRAM's own input register. Its write reaches 
 Model checking
 --------------
 
-The update credits, the crossbar input's refill and the bank pipeline are checked in small Murphi models (``make model``, described in the README beside them). The credit model has two lanes and two partitions of one bank each, 3 shared lane credits, a pool of 2 and a queue of 1, with the RTL's registers between the lane and the bank. It checks that no update reaches a full pool or queue, that credits are conserved over all destinations, and that one watched update is always in exactly one place. A second run of the same model with one lane idle also checks that everything drains within a derived bound once the lanes stop, since the drain check with both lanes sending does not finish in five minutes, so drain after two lanes collide is not checked. The refill model has one crossbar input with 4 destinations, 7 credits and heads read at will, and checks that an empty head whose partition has a pool entry gets it within 4 cycles. It fails on the turn rule that the review found wrong (see the design review, U3). The pipeline model has a 3-entry queue, 3 words of 2 cells, increments of 1 and 2 and a ceiling of 3, and checks that every word ends at min(ceiling, sum), that idle is high only when memory is up to date, that an update which skips its read finds its base in the merge register, and that the bank can always drain. None fits at the RTL's sizes (24 credits, 9-entry queues), so all hold fewer entries.
+The update credits, the crossbar input's refill and the bank pipeline are checked in small Murphi models (``make model``, described in the README beside them). The credit model has two lanes and two partitions of one bank each, 3 shared lane credits, a pool of 2 and a queue of 1, with the RTL's registers between the lane and the bank. With one bank per partition each output has one arbiter and one port lane, so two grants to one partition in one cycle are left out. It checks that no update reaches a full pool or queue, that credits are conserved over all destinations, and that one watched update is always in exactly one place. A second run of the same model with one lane idle also checks that everything drains within a derived bound once the lanes stop, since the drain check with both lanes sending does not finish in five minutes, so drain after two lanes collide is not checked. The refill model has one crossbar input with 4 destinations, 7 credits and heads read at will, and checks that an empty head whose partition has a pool entry gets it within 4 cycles. It fails on the turn rule that the review found wrong (see the design review, U3). The pipeline model has a 3-entry queue, 3 words of 2 cells, increments of 1 and 2 and a ceiling of 3, and checks that every word ends at min(ceiling, sum), that idle is high only when memory is up to date, that an update which skips its read finds its base in the merge register, and that the bank can always drain. None fits at the RTL's sizes (24 credits, 9-entry queues), so all hold fewer entries.
 
 Writing the models settled these points, which the RTL follows:
 
@@ -273,9 +273,9 @@ Sizes
      - 81,000 placed, 30,000 unique, 12 SRAMs
      -
 
-The first synthesis gave 20,462 logic cells per partition at a queue depth of 8, so the partition's estimate was corrected to about 20,500 cells, and the top came to 15,404 logic cells. The shared lane credits and the queue depth of 9 (see Throughput) bring the partition to 22,119 cells from synthesis, 20,748 of them logic cells. The top's crossbar inputs hold 4 heads of two registers each and a 23-entry pool, and the top comes to 25,186 cells from synthesis (23,519 logic cells), within its limit of 26,000 by 814 cells, most of the growth being the pools and their read multiplexers.
+The first synthesis gave 20,462 logic cells per partition at a queue depth of 8, so the partition's estimate was corrected to about 20,500 cells, and the top came to 15,404 logic cells. The shared lane credits and the queue depth of 9 (see Throughput) bring the partition to 22,192 cells from synthesis, 20,802 of them logic cells. The top's crossbar inputs hold 4 heads of two registers each and a 23-entry pool, and each output has an arbiter and an output register for each bank, so the top comes to 25,810 cells from synthesis, within its limit of 26,000 by 190 cells. Most of the growth is the pools, their read multiplexers and the outputs' second lanes.
 
-.. list-table:: Queue depth at 24 shared lane credits (run rate-2 of the update-rate record; cells from the partition's synthesis, with buffers)
+.. list-table:: Queue depth at 24 shared lane credits with per-bank grants (run rate-3 of the update-rate record; cells from the partition's synthesis, with buffers; sweep of cars P, Q and R and 64 random cars)
    :header-rows: 1
 
    * - Depth
@@ -283,31 +283,31 @@ The first synthesis gave 20,462 logic cells per partition at a queue depth of 8,
      - Workload, scene A, scene B
      - Sweep scenes below 2.5, lowest
    * - 4
-     - 20,252
-     - 2.682, 1.658, 1.941
-     - 53, 1.628
+     - 20,116
+     - 2.916, 1.646, 1.926
+     - 48, 1.475
    * - 5
-     - 20,458
-     - 2.948, 1.973, 2.284
-     - 33, 1.913
+     - 20,252
+     - 3.302, 2.028, 2.427
+     - 32, 1.665
    * - 6
-     - 20,860
-     - 3.114, 2.164, 2.521
-     - 18, 2.141
+     - 20,751
+     - 3.504, 2.173, 2.673
+     - 11, 1.988
    * - 7
-     - 21,328
-     - 3.244, 2.409, 2.722
-     - 9, 2.336
+     - 21,267
+     - 3.753, 2.486, 2.963
+     - 2, 2.324
    * - 8
-     - 21,699
-     - 3.371, 2.642, 2.835
-     - 1, 2.413
+     - 21,654
+     - 3.835, 2.869, 3.209
+     - 1, 2.441
    * - 9
-     - 22,119
-     - 3.422, 2.827, 2.932
-     - 0, 2.574
+     - 22,017
+     - 3.861, 3.187, 3.346
+     - 0, 2.694
 
-Depths below 9 leave sweep scenes below 2.5, so the depth is 9.
+Depths below 9 leave scenes of the table below 2.5, so the depth is 9. The cell counts are of ``scripts/choose_queue_depth.sh``, on the grid port of 30 bits a lane that the RTL had while they were measured, and the flow's own count of the present partition is in the paragraph above.
 
 Accumulator change
 ------------------

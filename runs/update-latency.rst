@@ -141,7 +141,7 @@ With a bound of 3 the run fails on its first measured updates::
    0 of 3 frames ended, 3 checked, 30 errors
    BENCH FAIL
 
-Every one of the twelve runs of the top-level testbench passes with the bound of 5, and over all twelve 39,553 updates were measured without contention, none over 5 cycles on the RTL of the crossbar's per-bank grants. The pairing, delivery and verdict rules were each seen to fail once in a scratch copy of the testbench with one line changed. Recording no update from lane 0 gave ``update 244500a8 entered the queue of partition 1 bank 0 but left no lane``. Ignoring the queues of bank 1 gave ``12273 updates left a lane and never reached a bank queue``. Disabling the summary gave ``the bench passed before the update latency was judged`` and ``BENCH FAIL`` after the bench's own pass line.
+Every one of the twelve runs of the top-level testbench passes with the bound of 5, and over all twelve 39,553 updates were measured without contention, none over 5 cycles on the RTL of the crossbar's per-bank grants. The pairing, delivery and verdict rules were each seen to fail once in a scratch copy of the testbench with one line changed, on the bench before contention was judged per bank. Recording no update from lane 0 gave ``update 244500a8 entered the queue of partition 1 bank 0 but left no lane``. Ignoring the queues of bank 1 gave ``12273 updates left a lane and never reached a bank queue``. Disabling the summary gave ``the bench passed before the update latency was judged`` and ``BENCH FAIL`` after the bench's own pass line.
 
 What is not checked
 -------------------

@@ -440,3 +440,78 @@ Levels fails because the partitions' sign-off reports (lane-rate-5 and eco-rate-
 Flat timing finds the same refill path 0.285 ns worse than the top's own sign-off (``make flat-timing``, -0.325 ns and 15.3 ns of negative slack in all at slow), so the difference between flat and sign-off timing, which was 0.11 ns on commit 3232bdf's top and not traced, is larger here and still not traced. Scan shift through every chain and the top's floorplan check passed on top-rate-5. The stricter antenna deck finds 0 markers on its GDS (``make antenna-strict-top``), and was not run on the top on the changed partition.
 
 The top's own ``clk`` flops and clock gates span 3.109 to 3.713 ns at slow on the sign-off parasitics (``scripts/clock_arrivals.tcl``), 0.604 ns against the 0.4 ns that the clock plan allows. The latest are free flops, and round 3 had left one sink outside the spread mend's window when it stopped.
+
+Cars P, Q and R and the per-bank grants (run rate-3)
+----------------------------------------------------
+
+Three cars of the sweep's class with D = 256 and G = 64 (cars P, Q and R, now fixed scenes of ``make rate-scenes``) gave 2.375, 2.385 and 2.441 updates per cycle on the refill fix's RTL, and 1 of 384 random cars (``make rate-sweep``, scene 285) gave 2.447. Counters added to a scratch copy of the crossbar, on car P, showed the cause. Each output took one update a cycle. Output 2, with 30% of the frame's updates, was busy in nearly every cycle of the frame's first 4,000, while lanes 0, 1 and 3 sent about a third of a bin a cycle with their 24 credits all in updates for partition 2. Lanes 0, 1 and 3 had no credit in 8,311 to 11,165 of the frame's 27,552 cycles, while each output had nothing to grant in 6,693 to 11,955 and waited for a bank credit in only 145 to 310. Lane 2 ended its spectrum well before the others, which then sent alone.
+
+Each attempt below was built in a scratch copy of the RTL and run on the top testbench (P, Q and R; the 64 random cars for the better ones). Cell counts are deltas of a generic synthesis of the changed modules, except where the flow's synthesis is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - P, Q, R
+     - Cost
+   * - none (refill fix's RTL)
+     - 2.375, 2.385, 2.441
+     -
+   * - 48, 96 and 256 lane credits
+     - 2.446, 2.451, 2.496; 2.552, 2.511, 2.558; 2.733, 2.689, 2.785
+     - some 31 top cells an entry, 3,000 for 48 credits, against 814 below the top's limit
+   * - grant to the lane with the most pooled updates for the output
+     - 2.436, 2.433, 2.464
+     - about 500 top cells with counters
+   * - grant first to a lane whose pool holds 12 or more
+     - 2.390, 2.380, 2.484
+     - small
+   * - queue depth 16
+     - 2.405, 2.520, 2.554
+     - 3,291 partition cells, about 22% more area than the fixed outline holds at its start utilization
+   * - refill of a head read in the same cycle
+     - 2.400, 2.386, 2.465
+     - puts the grant back on the refill path
+   * - a grant per bank at each output, with a two-lane grid port
+     - 3.250, 2.694, 2.746
+     - 702 top cells (flow synthesis, 25,888), 21 partition cells, 31 more partition pins
+   * - the same with the most-pooled grant, or with depth 16
+     - 3.349, 2.758, 2.982; 3.311, 2.923, 2.951
+     - about 2,500 top cells; about 3,300 partition cells
+
+The grant per bank goes to the cause. Near the car a lane's consecutive bins fall in one cell, so its runs go to one bank, and with one arbiter per bank two lanes' runs to the two banks of one partition both move. On car P the outputs granted two updates in 1,631 to 4,436 cycles, the lanes lacked a credit in only 1,380 to 3,741, and the frame took 20,128 cycles. What still limits car Q is a head per lane and partition that both banks share: in most cycles in which an output grants one update, only one lane has a head for that partition, or every head is for the same bank.
+
+The RTL now has the grant per bank (commit c794f62), and the review of it found the port's lanes carrying the partition and bank bits that the partition never reads, so each lane now carries 27 bits (``grid_upd_data[53:0]``). The top synthesizes to 25,810 cells (sign-off's size check), 190 below its limit, and the partition to 22,192. The depth rule was applied again (``scripts/choose_queue_depth.sh``, Specification, Throughput): depths 4 to 8 leave 48, 32, 11, 2 and 1 of the 67 scenes below 2.5, and depth 7 also scene A (2.486), so the depth stays 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Refill fix (24cef1b)
+     - Per-bank grants
+   * - Workload, scene A, scene B
+     - 3.401, 2.824, 2.948
+     - 3.861, 3.187, 3.346
+   * - Cars P, Q, R
+     - 2.375, 2.385, 2.441
+     - 3.250, 2.694, 2.746
+   * - ``make rate-scenes`` (67 scenes)
+     - 3 below 2.5, lowest 2.375 (car_p)
+     - 0 below, lowest 2.694 (car_q); random cars from 3.013 (scene_050)
+   * - ``make rate-sweep`` (387 scenes)
+     - 4 below 2.5, lowest 2.375 (car_p); scene_285 2.447
+     - 0 below, lowest 2.694 (car_q); random cars from 2.798 (scene_316)
+   * - Update latency without contention (``scripts/update_latency.sh``)
+     - 4 and 5 cycles
+     - 4 and 5 cycles, judged per bank
+   * - Top cells from synthesis
+     - 25,186
+     - 25,810
+
+The sweep's last lines on the per-bank grants::
+
+   scene_384  seed 384  D 128  G 128  length 18.2  width 8.6  hc  -534  hs   286  gate 0.148  sides 0101  3.837 updates per cycle, bench pass
+   lowest 2.694 (car_q), 0 of 387 scenes below 2.5 updates per cycle, table in /work/main/build/checks/rate_sweep/rate_scenes.txt
+   RATE SCENES PASS
+
+The credit model (``make model``) has one bank per partition, so its outputs have one arbiter and port lane each and it leaves out two grants to one partition in a cycle. It was not run again, since nothing that it models changed.
