@@ -245,3 +245,34 @@ The occupancy argument of the draws above gives 9 - 2 = 7 updates at most in eit
 No input sequence that the Interface allows can reach any of the six, so no stimulus was added, and ``signoff run signoff/dbs_lane.toml --only design,bench,coverage,mutants`` gave 24 of 30 before and after the analysis (lines 99.44%, branches 98.66%, bench runs 33.0 s together).
 
 The top's draw on the refill fix (commit 24cef1b, top-rate-5 and top-eco-rate-3) catches 28 of 30 (93.3%) and 18 of 20 in control (90%), so both bars pass. The survivors are 18 (``dbs_frame_ctrl`` line 73, ``lane_idle[3]`` stuck at 0), 20 (``dbs_reset_sync`` line 13, ``u_fifo2.u_read.u_link_reset_hold.stage2`` never reset) and, in control, 94 (``dbs_bank_clear`` line 75, ``scroll_accept`` inverted in bank 1 of lane 3) and 99 (``dbs_lane_credit`` line 46, ``returned != '0`` stuck at 0 in lane 2's ``available``). The first three are at the lines of the earlier draws' survivors. Mutant 99 makes lane 2 wait one more cycle when its counter is empty and a credit comes back in that cycle, so it changes timing and not values, and no bench run measures lane 2's stalls cycle by cycle. It has no test yet, and none of the four was applied by hand on this draw.
+
+Draws of the per-bank grants
+----------------------------
+
+The crossbar's per-bank grants (commit c794f62, with the 27-bit port lanes of the next commit) redrew every level's mutants. The figures come from the function checks of a clean-clone CI run of commit 2d08414, in which all 16 steps passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Caught, all
+     - Caught, control
+     - Survivors
+   * - ``dbs_lane``
+     - 25 of 30 (83.3%, bar 85%)
+     - 17 of 20
+     - 4, 19, 21, 22, 29; control 96, 98, 107
+   * - ``dbs_lane_eco``
+     - 25 of 30 (83.3%)
+     - 17 of 20
+     - the same
+   * - ``dbs_top``
+     - 28 of 30 (93.3%)
+     - 18 of 20
+     - 18, 20; control 95, 100
+   * - ``dbs_top_eco``
+     - 28 of 30 (93.3%)
+     - 17 of 20
+     - 18, 20; control 91, 95, 100
+
+Every survivor sits at the line and on the signal of a survivor of the shared-credit or refill-fix draw above. The partition's 11 (``frm_bank_idle`` one cycle later) is caught in this draw, so its bar is missed by one mutant instead of two. Top mutant 100 is the refill fix's 99 (one more stall cycle in lane 2's credit check) and has no test yet. The changed top's 91 (``dbs_lane_spectrum`` line 124, ``high_valid`` never reset) was set aside by the command's rule in the earlier draws. None of these survivors was applied by hand on this draw.
