@@ -275,4 +275,4 @@ The crossbar's per-bank grants (commit c794f62, with the 27-bit port lanes of th
      - 17 of 20
      - 18, 20; control 91, 95, 100
 
-Every survivor sits at the line and on the signal of a survivor of the shared-credit or refill-fix draw above. The partition's 11 (``frm_bank_idle`` one cycle later) is caught in this draw, so its bar is missed by one mutant instead of two. Top mutant 100 is the refill fix's 99 (one more stall cycle in lane 2's credit check) and has no test yet. The changed top's 91 (``dbs_lane_spectrum`` line 124, ``high_valid`` never reset) was set aside by the command's rule in the earlier draws. None of these survivors was applied by hand on this draw.
+Every survivor sits at the line and on the signal of a survivor of the shared-credit or refill-fix draw above. The partition's 11 (``frm_bank_idle`` one cycle later) is caught in this draw, so its bar is missed by one mutant instead of two. Top mutant 100 is the refill fix's 99 (one more stall cycle in lane 2's credit check). It has no test, because the documents give no rule that the top's bench can check for it. Its exact effect, a lane with no credit sending three cycles after a credit pulse instead of two, shows only at the partition's ports, which the top's bench does not reach, and a lane never runs out of credits without contention, where the Interface gives only a floor for what it takes. Applied by hand to a scratch copy in every lane, it changed only frame lengths, and both ways (``hotspot`` frame 2 took 21,099 cycles against 20,565, frame 3 19,571 against 19,585), and every run passed. The changed top's 91 (``dbs_lane_spectrum`` line 124, ``high_valid`` never reset) was set aside by the command's rule in the earlier draws. No other survivor was applied by hand on this draw.
