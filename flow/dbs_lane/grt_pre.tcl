@@ -33,3 +33,9 @@ foreach net $::update_port_nets {
   $net setDoNotTouch 1
 }
 puts "Update ports: [llength $::update_port_nets] nets kept out of timing repair"
+
+# Global routing's repair keeps each driver 15% below its capacitance limit.
+# Sign-off's extraction read one bank flop's net at 323.5 fF against its
+# 300 fF limit where this repair, on the router's estimate, had left it.
+# Set here, the margin applies to this stage's repair alone.
+set ::env(CAP_MARGIN) 15
