@@ -88,6 +88,35 @@ for {set chain 0} {$chain < 4} {incr chain} {
   puts "Chain $chain: buffer added at scan_out\[$chain\]"
 }
 
+# Relays at far chain ends
+# A chain's last flop can lie across the band from its scan_out pin, and the
+# wire to the pin's buffer then loads the flop beyond its 300 fF limit on
+# sign-off's extraction (323.5 fF over 1.37 mm in one run). A last flop more
+# than 400 um from that buffer drives a sg13g2_buf_8 beside itself, which
+# drives the wire.
+set relay_master [[ord::get_db] findMaster sg13g2_buf_8]
+for {set chain 0} {$chain < 4} {incr chain} {
+  set port_buffer [[driver_of [[$block findBTerm "scan_out\[$chain\]"] getNet]] getInst]
+  set buffer_input [$port_buffer findITerm A]
+  set chain_net [$buffer_input getNet]
+  set flop [[driver_of $chain_net] getInst]
+  lassign [$flop getLocation] flop_x flop_y
+  lassign [$port_buffer getLocation] buffer_x buffer_y
+  set distance [expr {(abs($flop_x - $buffer_x) + abs($flop_y - $buffer_y)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance <= 400} {
+    continue
+  }
+  set relay [odb::dbInst_create $block $relay_master "scan_out_${chain}_relay"]
+  set relay_net [odb::dbNet_create $block "scan_out_${chain}_relay_net"]
+  $buffer_input disconnect
+  $buffer_input connect $relay_net
+  [$relay findITerm A] connect $chain_net
+  [$relay findITerm X] connect $relay_net
+  $relay setLocation $flop_x $flop_y
+  $relay setPlacementStatus PLACED
+  puts [format "Chain %d: relay beside %s, %.0f um from the scan_out buffer" $chain [$flop getName] $distance]
+}
+
 # The tie cells that held scan_out low in the RTL now drive nothing.
 foreach inst [$block getInsts] {
   set inputs 0
