@@ -13,6 +13,15 @@ foreach via {Via1 Via2 Via3 Via4} {
   set_layer_rc -via $via -resistance 2.0E-2
 }
 
+# Crossbar corridor
+# Every wire between the strip west of P0 and P1 and the elbow turns the
+# corner between staging SRAM 0 and P1. With a grid port lane for each bank
+# the router could not clear its overflow there within the reserves that the
+# floorplan sets (flow/common/fastroute.tcl), so the top keeps smaller
+# reserves on Metal2 and Metal3 for global routing.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+
 source $::env(TOP_FLOW_DIR)/antenna.tcl
 
 # Global route's repair_design legalizes the buffers that it adds by itself,
