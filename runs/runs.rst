@@ -627,3 +627,63 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0
      - 815,694
      - 24cef1b
+   * - top-rate-6
+     - ``dbs_top``
+     - top-rate-5's routed base (refill fix) with the mended repair rounds (RSZ-0074 left out of the repair, clock spread window): five rounds, the last still mending the spread, variant from round 5; not signed off
+     - +0.09 (round 5's own timing on sign-off's parasitics)
+     - -
+     - +0.08 (the same)
+     - 0
+     - not run
+     - -
+     - bc16ccf
+   * - lane-rate-6
+     - ``dbs_lane``
+     - per-bank grants, routed; full sign-off run with ``--record``: SIGNOFF FAIL, 27 checks passed, failed electrical (chain 2's last flop at 323.5 fF against 300 fF), mutants open (25 of 30)
+     - +0.188 (sign-off)
+     - 0
+     - +0.089 slow, +0.032 fast (sign-off)
+     - 0
+     - 0
+     - 430,931
+     - 2d08414
+   * - lane-rate-7
+     - ``dbs_lane``
+     - lane-rate-6 again from global routing with a 15% capacitance margin; sign-off run stopped after its electrical check failed on the same pin at 323.5 fF
+     - slack check passed (figure not kept)
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - 292c513
+   * - lane-rate-8
+     - ``dbs_lane``
+     - from placement with a relay at each far chain end (chains 0 and 2); full sign-off run with ``--record``: SIGNOFF OPEN, 28 checks passed, mutants open (25 of 30); floorplan check, scan shift, merge slack (+2.247) and stricter antenna deck (0 markers) passed
+     - +0.224 (sign-off)
+     - 0
+     - +0.092 slow, +0.033 fast (sign-off)
+     - 0
+     - 0
+     - 430,443
+     - b3d6aed
+   * - top-rate-7
+     - ``dbs_top``
+     - per-bank grants on lane-rate-6's views: placement +0.126, tree stage +0.002 after repair (estimates); global route did not remove its overflow in the corridor between staging SRAM 0 and P1 (three rounds of 30 extra iterations), stopped as not converging; the route stage again with smaller Metal2 and Metal3 reserves (f908ce9): no overflow after 22 extra iterations, setup +0.003 after the stage's repair (estimate); its hold repair still running when this row was written
+     - +0.002 (tree stage estimate)
+     - -
+     - +0.10 (tree stage estimate)
+     - 155 to 408 gcells; 0 with the smaller reserves
+     - -
+     - -
+     - 2d08414
+   * - eco-rate-4
+     - ``dbs_lane_eco``
+     - the accumulator change on lane-rate-8 (``make dbs_lane_eco-views``); full sign-off run with ``--record``: SIGNOFF FAIL, 28 checks passed, failed slack (the ceiling register through the clamp's new cells to bank 0's increment register), mutants open (25 of 30); frozen check and scan shift passed
+     - -0.628 (12 of 6,535 endpoints, sign-off)
+     - -3.411
+     - +0.091 slow, +0.029 fast (sign-off)
+     - 0
+     - 0
+     - 433,725
+     - b3d6aed

@@ -4,51 +4,54 @@ Djembe-DBS is the Doppler beam sharpening grid processor of a zonal radar SoC. I
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, packets and registers in [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), what the chip integrator receives in [doc/integration.rst](doc/integration.rst), and the repository, its make targets, the outline and the project's stand-in checks in [doc/project.rst](doc/project.rst).
 
-<img src="runs/dbs_top-refill-layout.png" alt="Top level routed (run top-rate-5, its repair variant): the L around the notch, partitions P0 and P1 in the west arm, P2 and P3 in the south arm, staging SRAMs on the west edge of the elbow" width="420">
+<img src="runs/dbs_top-refill-layout.png" alt="Top level routed (run top-rate-5, the last routed top, of the previous RTL; its repair variant): the L around the notch, partitions P0 and P1 in the west arm, P2 and P3 in the south arm, staging SRAMs on the west edge of the elbow" width="420">
 
 ## Status
 
 **Release 1.1 (commit 56bed5e) is the signed-off release; the previous release is 1.0 (commit 8fcfa3d).** Its `make signoff`, one call in a clean clone on an empty build folder with nothing pulled, ran 32 steps in 6 h 48 min with none failing, gave SIGNOFF PASS and passed the release bars at all four levels; its record is `runs/release-1.1.rst`.
 
-**The RTL has changed since release 1.1, and the present tree is not signed off.** With every bin passing, four-radar scenes fell below 2.5 updates per cycle, because a lane stalled whole at its first update for a busy partition. Each lane now holds 24 update credits that its four destination partitions share, the crossbar gives each lane an input with a head per partition and a 23-entry pool that the partitions share, and the bank queues hold 9 updates. A head is refilled from the pool only when it is empty at the start of a cycle, which keeps the outputs' grants and the late lane data off the pool's read path (`runs/update-rate.rst`). The workload, scenes A and B and all 64 cars of `make rate-scenes` reach 2.5 (lowest 2.539), so the update-rate target is met on the RTL.
+**The present tree is not signed off, and its top has not been routed.** Its RTL differs from release 1.1 in the path of an update from a lane to its bank (Specification, Data path and Throughput). Each lane holds 24 update credits that its four destination partitions share. Each crossbar input has a head per partition and a 23-entry pool that the partitions share, and the pool refills only heads that are empty at the start of a cycle. Each crossbar output grants one update a cycle for each bank of its partition, into a grid port with a 27-bit lane per bank. The bank queues hold 9 updates. With every bin passing, the RTL gives 3.861 updates per cycle on the workload and 3.187 and 3.346 on scenes A and B, and every car of `make rate-scenes` (67) and `make rate-sweep` (387) reaches 2.5, the lowest being car Q at 2.694 (run rate-3 of the update-rate record). Both update-rate checks pass.
 
-One `make signoff` from an empty build folder built this tree's partition and the accumulator change on it (runs lane-rate-5 and eco-rate-3, every sign-off figure equal to those of lane-rate-4 and eco-rate-2). Both pass every sign-off check but the mutant bar, whose draw catches 24 of 30 (85% needed), and no input that the Interface allows can reach the six survivors (`runs/mutants.rst`), so `dbs_lane` and `dbs_lane_eco` are **SIGNOFF OPEN**, and every project check of theirs in that run passed. The top of that run was stopped in its tree stage, and the crossbar input's refill was then changed (run top-rate-4). The top of the present RTL was built stage by stage with the same make targets (run top-rate-5). It routed cleanly, but its third repair round stopped with an error (RSZ-0074, a net with no complete global route), so the database that sign-off read is the second round's, and two refill paths in the crossbar miss setup at slow by 0.040 ns. The top and the top on the changed partition (top-eco-rate-3) therefore end **SIGNOFF FAIL**, on that slack and on the `levels` check, whose partition reports were written before the refill change. Every other sign-off check of both tops passes, with 0 DRC, LVS clean, IR drop 0.311% and the changed top's frozen check clean. Flat timing across both levels reads the same paths at -0.325 ns and fails, and the difference from the top's own sign-off is not traced. `runs/update-rate.rst` has the runs, and the top-level rows below come from them.
+The present RTL's partition was laid out and signed off as run lane-rate-8, which ends SIGNOFF OPEN on its mutant bar alone (25 of 30 caught, 85% needed) with every other check passed and every project check of it passed. The runs before it found one scan chain's end loading its flop to 323.5 fF against 300 fF, and the partition flow now puts a relay beside a chain end that lies far from its scan_out pin. The accumulator change was built on it by its unchanged script (run eco-rate-4). Its outline, pins and frozen cells pass the frozen check, but its sign-off fails setup by 0.628 ns on the clamp's path from the new ceiling register into bank 0, which the ECO's repair round left on the smallest cells after buffering it for fanout.
 
-`make signoff` has not yet run through in one call on this RTL, and the release bars were not run. They cannot pass while any item is open, and the partitions' mutant bar is open for good on this draw. Also open, each in `signoff/pending` with its figure and cause: the two tops' slack and flat timing, the top's own clock spread (0.604 ns against 0.4 ns), and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case.
+The top of the present RTL (run top-rate-7) placed and built its clock tree with setup met on the flow's estimates, but global routing did not clear its overflow in the corridor between staging SRAM 0 and partition P1, through which the second port lane of P0 and P1 also runs, and that run was stopped. From the same tree-stage database, with smaller global-routing reserves on Metal2 and Metal3 in the top's own routing step, global routing ends with no overflow. Its timing repair after global routing, detailed routing and repair rounds had not finished when this status was written.
 
-The accumulator change's scripted ECO runs on this tree's partition with one change to its repair round (a frozen cell that repair sized is restored before legalization), and no ECO or metal change script is left in the tree that the layout no longer needs.
+The top's repair rounds were mended on the previous RTL's routed top (run top-rate-6, on top-rate-5's routed base). A net whose global route misses some of its pins (RSZ-0074) is now left out of the round's timing repair instead of stopping the round, and the clock spread mend now takes every sink outside the 0.36 ns window that holds the most of the top's sinks. Five rounds on that base met setup and hold on the rounds' own timing of sign-off's parasitics and brought the top's own clock spread from 0.604 ns to 0.410 ns, with the fifth round still mending when the rounds' limit ended them, so that run was not signed off.
+
+Flat timing now reads the standard cells' Liberty that the flow and the sign-off command read. The 0.285 ns by which it read top-rate-5's refill path worse than that top's sign-off came from the kit's own Liberty, a later revision with other tables, and the block has not been timed on that revision.
+
+Each item that is not met stands in `signoff/pending` with its figure: the partitions' mutant bars (25 of 30 caught, 85% needed, with no input that the Interface allows reaching the five survivors), the top's setup slack, flat timing and clock spread as last measured on the previous RTL's top, and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case. Not run on the present RTL: the top's repair rounds and sign-off, the top on the changed partition, flat timing, the top's clock spread, the release bars, the hand-off views and `make signoff` in one call. The Integration notes still describe the layout of commit 3232bdf and say how the present RTL differs.
+
+The accumulator change's scripted ECO and its patches apply to the present RTL unchanged, and no ECO or metal change script is left in the tree that the layout no longer needs.
 
 ## Targets and results
 
-Every figure names its run. lane-rate-5 and eco-rate-3 are this RTL's partition and accumulator change runs from an empty build folder, with every sign-off figure equal to that of the earlier runs lane-rate-4 and eco-rate-2, and top-rate-5 and top-eco-rate-3 are the tops of the present RTL (`runs/update-rate.rst`). "release run" is the `make signoff` of release 1.1 (commit 56bed5e). Placement figures use ideal clocks and estimated parasitics, so they are estimates.
+Every figure names its run. rate-3 is the present RTL's update-rate run, lane-rate-8 its partition, eco-rate-4 the accumulator change on it and top-rate-7 its top, so far as it went, and CI is a clean-clone CI run of commit 2d08414. top-rate-5 is the top of the previous RTL (the refill fix, commit 24cef1b) with its signed figures, top-rate-6 that top's routed base with the mended repair rounds, and eco-rate-3 and top-eco-rate-3 the accumulator change and its top on that RTL (`runs/update-rate.rst`). "release run" is the `make signoff` of release 1.1. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; the mutant bar open (24 of 30) | lane-rate-5 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed; failed slack (-0.040 ns, listed open) and levels (partition report older than the refill change) | top-rate-5 |
-| Changed partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; the mutant bar open (24 of 30); setup +0.560 ns at slow, output setup +0.265 ns (the update port's budget), hold +0.045 ns at fast | eco-rate-3 |
-| Changed partition outline and pins | unchanged | unchanged: outline, pins, pin order, ports and placement of every frozen cell (frozen check passed); 332 cells added | eco-rate-3 |
-| Merge-stage setup slack, changed partition, slow | at least 0 | +2.674 ns | `make eco-merge-slack`, eco-rate-3 |
-| Updates per core cycle with a ceiling of 7000 | at least 2.5 | 3.391 (sign-off's bench figure on the patched sources) | top-eco-rate-3 |
-| Top on the changed partition | SIGNOFF PASS | **SIGNOFF FAIL**, 29 checks passed, frozen check clean; failed slack (-0.040 ns, listed open) and levels | top-eco-rate-3 |
-| Flat timing with the changed partition | 8.333 ns at slow, hold 0 at both corners | **setup -0.325 ns** at slow (listed open), hold +0.104 ns at slow and +0.022 ns at fast | `make flat-timing-eco`, top-eco-rate-3 |
-| Core clock, setup at slow, partition (routed, extracted) | 8.333 ns | +0.270 ns WNS func (`lane_upd_data[26]`, the update port's 7.0 ns budget); +1.024 ns from inputs and inside | lane-rate-5 |
-| Hold, partition, slow and fast | 0 | +0.171 ns, +0.043 ns; output hold +0.130 ns at fast | lane-rate-5 |
-| Core clock, setup at slow, top (routed, extracted) | 8.333 ns | **-0.040 ns** WNS func, 2 of 14,787 endpoints (a crossbar input's pool valid flag to a head's refill register) | top-rate-5 |
-| Hold, top, slow and fast | 0 | +0.142 ns, +0.078 ns | top-rate-5 |
-| Flat timing across both levels, slow and fast | 8.333 ns, hold 0 | **setup -0.325 ns** at slow on the same refill path (listed open; 0.285 ns worse than the top's sign-off, not traced), hold +0.104 ns at slow and +0.024 ns at fast | `make flat-timing`, top-rate-5 |
-| Clock `clk` across levels, slow and fast | level means within about 0.1 ns | within 0.044 ns at slow, 0.040 ns at fast | `make flat-timing`, top-rate-5 |
-| Top's own `clk` flops and gates, sign-off parasitics (`scripts/clock_arrivals.tcl`) | spread at most 0.4 ns | **0.604 ns** (3.109 to 3.713; 3.121 to 3.692 from the 1st to the 99th percentile), the latest on free flops (listed open) | top-rate-5 |
-| Merge-stage setup slack, partition, slow | at least 1.5 ns | +2.685 ns | `make merge-slack`, lane-rate-5 |
-| Static IR drop | 1.5% per rail at each level | partition 0.051% at 25.5 mW; top 0.311% at 147.1 mW | lane-rate-5, top-rate-5 |
-| Antenna, stricter deck (own check) | ratio 200 | 0 markers on the partition and on the top; not run on the top on the changed partition | `make antenna-strict-lane`, lane-rate-5; `make antenna-strict-top`, top-rate-5 |
-| Updates per core cycle, every bin passing | at least 2.5 on every rate scene | workload 3.401, scenes A 2.824 and B 2.948, all 64 sweep cars, lowest 2.539 (release 1.1: 2.773, 2.432, 2.358, 34 cars below, lowest 2.136) | bench workload and hotspot runs (top-rate-5) and `make rate-scenes` on the present RTL |
-| Update latency without contention | 5 core cycles | 4 and 5, longest 5 over 1,026 (workload) and 1,906 (random) updates measured | `scripts/update_latency.sh` on the present RTL |
-| Partition cells | 17,000 estimated, 34,000 limit | 22,119 cells from synthesis, 20,748 logic cells | lane-rate-5 sign-off synthesis count |
-| Top cells | 13,000 estimated, 26,000 limit | 25,186 cells from synthesis, 23,519 logic cells (814 below the limit) | top-rate-5 sign-off synthesis count |
-| Update queue depth | 4 to 16, planned 8 | 9 (8 in release 1.1) | update-rate record, rate-2 |
-| RTL line and branch coverage | 90% | partition 99.4% lines, 98.7% branches; top 99.5% lines, 98.9% branches | lane-rate-5, top-rate-5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 80.0% and 85.0% (**open**); top 93.3% and 90.0% (passed); survivors listed in the mutants record | lane-rate-5, top-rate-5 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; the mutant bar open (25 of 30) | lane-rate-8 |
+| Top sign-off | SIGNOFF PASS | not run on the present RTL; top-rate-5: **SIGNOFF FAIL**, setup -0.040 ns (listed open) and levels | top-rate-7, top-rate-5 |
+| Changed partition sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed; failed setup (-0.628 ns on the clamp's path from the ceiling register), mutant bar open (25 of 30) | eco-rate-4 |
+| Changed partition outline and pins | unchanged | unchanged (frozen check passed) | eco-rate-4 |
+| Updates per core cycle with a ceiling of 7000 | at least 2.5 | 3.805 on the workload, the lowest rate frame 3.187 (sign-off's bench on the patched sources) | CI |
+| Top on the changed partition | SIGNOFF PASS | not run on the present RTL; top-eco-rate-3: **SIGNOFF FAIL**, setup -0.040 ns (listed open) and levels | top-eco-rate-3 |
+| Core clock, setup at slow, partition (routed, extracted) | 8.333 ns | +0.224 ns WNS func | lane-rate-8 |
+| Hold, partition, slow and fast | 0 | +0.092 ns, +0.033 ns | lane-rate-8 |
+| Core clock, setup at slow, top (routed, extracted) | 8.333 ns | not routed on the present RTL (top-rate-7: +0.002 ns at the tree stage, estimate); top-rate-5: **-0.040 ns** on 2 of 14,787 endpoints (listed open); top-rate-6: +0.09 ns at the start of its fifth repair round, not signed off | top-rate-7, top-rate-5, top-rate-6 |
+| Hold, top, slow and fast | 0 | top-rate-5: +0.142 ns, +0.078 ns | top-rate-5 |
+| Flat timing across both levels, slow and fast | 8.333 ns, hold 0 | not run on the present RTL; top-rate-5: **setup -0.040 ns** at slow on the cell Liberty that sign-off reads (listed open; -0.325 ns on the kit's later revision), hold +0.142 ns at slow, fast not run on that Liberty | top-rate-5 |
+| Top's own `clk` flops and gates, sign-off parasitics (`scripts/clock_arrivals.tcl`) | spread at most 0.4 ns | top-rate-5: **0.604 ns** (listed open); top-rate-6: 0.410 ns after five repair rounds, not signed off | top-rate-5, top-rate-6 |
+| Merge-stage setup slack, partition, slow | at least 1.5 ns | +2.247 ns | lane-rate-8 |
+| Static IR drop | 1.5% per rail at each level | partition 0.054% at 24.5 mW (lane-rate-8); top 0.311% at 147.1 mW (top-rate-5) | lane-rate-8, top-rate-5 |
+| Antenna, stricter deck (own check) | ratio 200 | 0 markers on the partition (lane-rate-8); on the top, 0 markers on top-rate-5, not run on the present RTL | lane-rate-8, top-rate-5 |
+| Updates per core cycle, every bin passing | at least 2.5 on every rate scene | workload 3.861, scenes A 3.187 and B 3.346; cars P, Q and R 3.250, 2.694 and 2.746; `make rate-scenes` 0 of 67 below 2.5, `make rate-sweep` 0 of 387, random cars from 2.798 | rate-3 |
+| Update latency without contention | 5 core cycles | 4 and 5, longest 5 over 2,615 (workload) and 2,640 (random) updates measured, contention judged per bank | `scripts/update_latency.sh` on the present RTL |
+| Partition cells | 17,000 estimated, 34,000 limit | 22,192 cells from synthesis, 20,802 logic cells | lane-rate-8 |
+| Top cells | 13,000 estimated, 26,000 limit | 25,810 cells from synthesis (190 below the limit) | sign-off's size check on the present RTL |
+| Update queue depth | 4 to 16, planned 8 | 9 (8 in release 1.1) | rate-3 |
+| RTL line and branch coverage | 90% | partition 99.4% lines, 98.7% branches; top 99.5% lines, 98.9% branches | CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 83.3% and 85.0% (**open**); top 93.3% and 90.0% (passed); survivors in the mutants record | CI |
 
 Release 1.1's own targets and figures are in its record, `runs/release-1.1.rst`, and those of commit 3232bdf's layout in `runs/update-rate.rst` and `runs/top-clock-spread.rst`.
 
