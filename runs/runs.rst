@@ -669,10 +669,10 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - b3d6aed
    * - top-rate-7
      - ``dbs_top``
-     - per-bank grants on lane-rate-6's views: placement +0.126, tree stage +0.002 after repair (estimates); global route did not remove its overflow in the corridor between staging SRAM 0 and P1 (three rounds of 30 extra iterations), stopped as not converging; the route stage again with smaller Metal2 and Metal3 reserves (f908ce9): no overflow after 22 extra iterations, setup +0.003 after the stage's repair (estimate); its hold repair still running when this row was written
+     - per-bank grants on lane-rate-6's views: placement +0.126, tree stage +0.002 after repair (estimates); global route did not remove its overflow in the corridor between staging SRAM 0 and P1 (three rounds of 30 extra iterations), stopped as not converging; the route stage again with smaller Metal2 and Metal3 reserves (f908ce9): no overflow after 22 extra iterations, setup +0.003 after the stage's repair (estimate); its hold repair on the readout registers behind the partitions' ``rdo_rsp_data`` still at -0.095 after 50 iterations and running when this row was written
      - +0.002 (tree stage estimate)
      - -
-     - +0.10 (tree stage estimate)
+     - +0.10 (tree stage estimate); -0.095 at global route, repair running
      - 155 to 408 gcells; 0 with the smaller reserves
      - -
      - -
