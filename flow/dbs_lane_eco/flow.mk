@@ -34,7 +34,9 @@ dbs_lane_eco-synth: eco-sources
 
 # Netlist patch, placement and global route, detailed route, extraction, a
 # repair round on the extracted parasitics with its own detailed route, and
-# fill
+# fill. A round judges the nets that it changes on global-route estimates,
+# so a second round repairs on the extraction of the first one's routed
+# result.
 dbs_lane_eco-patch: dbs_lane_eco-synth $(ECO_FROZEN)/6_final.odb
 	@mkdir -p $(ECO_RESULTS)
 	$(ECO_STAGE) $(ECO_STAMPS)/patch.md5 $(ECO_RESULTS)/eco_1_patch.odb \
@@ -45,12 +47,14 @@ dbs_lane_eco-patch: dbs_lane_eco-synth $(ECO_FROZEN)/6_final.odb
 	  $(ECO_RESULTS)/eco_1_patch.odb $(ECO_RESULTS)/eco_1_patch.sdc flow/dbs_lane_eco/route.tcl $(ECO_CONFIG) -- \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/dbs_lane_eco/route.tcl RUN_LOG_NAME_STEM=eco_2_route \
 	    ECO_ROUTE_INPUT=eco_1_patch ECO_ROUTE_OUTPUT=eco_2_route
-	$(ECO_STAGE) $(ECO_STAMPS)/extract.md5 $(ECO_RESULTS)/eco_2_route.spef \
-	  $(ECO_RESULTS)/eco_2_route.odb $(ECO_RESULTS)/eco_2_route.sdc flow/dbs_lane_eco/extract.tcl $(ECO_CONFIG) -- \
+	$(ECO_STAGE) $(ECO_STAMPS)/extract.md5 $(ECO_RESULTS)/eco_2_route.fast.spef \
+	  $(ECO_RESULTS)/eco_2_route.odb $(ECO_RESULTS)/eco_2_route.sdc flow/dbs_lane_eco/extract.tcl \
+	  flow/common/signoff_rc.tcl $(ECO_CONFIG) -- \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/dbs_lane_eco/extract.tcl RUN_LOG_NAME_STEM=eco_2_extract \
 	    ECO_EXTRACT_INPUT=eco_2_route
 	$(ECO_STAGE) $(ECO_STAMPS)/repair.md5 $(ECO_RESULTS)/eco_3_repair.odb \
-	  $(ECO_RESULTS)/eco_2_route.odb $(ECO_RESULTS)/eco_2_route.sdc $(ECO_RESULTS)/eco_2_route.spef \
+	  $(ECO_RESULTS)/eco_2_route.odb $(ECO_RESULTS)/eco_2_route.sdc $(ECO_RESULTS)/eco_2_route.slow.spef \
+	  $(ECO_RESULTS)/eco_2_route.fast.spef \
 	  $(ECO_FROZEN)/6_final.odb \
 	  flow/dbs_lane_eco/repair.tcl $(ECO_CONFIG) -- \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/dbs_lane_eco/repair.tcl RUN_LOG_NAME_STEM=eco_3_repair \
@@ -59,10 +63,26 @@ dbs_lane_eco-patch: dbs_lane_eco-synth $(ECO_FROZEN)/6_final.odb
 	  $(ECO_RESULTS)/eco_3_repair.odb $(ECO_RESULTS)/eco_3_repair.sdc flow/dbs_lane_eco/route.tcl $(ECO_CONFIG) -- \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/dbs_lane_eco/route.tcl RUN_LOG_NAME_STEM=eco_4_route \
 	    ECO_ROUTE_INPUT=eco_3_repair ECO_ROUTE_OUTPUT=eco_4_route
+	$(ECO_STAGE) $(ECO_STAMPS)/extract2.md5 $(ECO_RESULTS)/eco_4_route.fast.spef \
+	  $(ECO_RESULTS)/eco_4_route.odb $(ECO_RESULTS)/eco_4_route.sdc flow/dbs_lane_eco/extract.tcl \
+	  flow/common/signoff_rc.tcl $(ECO_CONFIG) -- \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/dbs_lane_eco/extract.tcl RUN_LOG_NAME_STEM=eco_4_extract \
+	    ECO_EXTRACT_INPUT=eco_4_route
+	$(ECO_STAGE) $(ECO_STAMPS)/repair2.md5 $(ECO_RESULTS)/eco_5_repair.odb \
+	  $(ECO_RESULTS)/eco_4_route.odb $(ECO_RESULTS)/eco_4_route.sdc $(ECO_RESULTS)/eco_4_route.slow.spef \
+	  $(ECO_RESULTS)/eco_4_route.fast.spef \
+	  $(ECO_FROZEN)/6_final.odb \
+	  flow/dbs_lane_eco/repair.tcl $(ECO_CONFIG) -- \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/dbs_lane_eco/repair.tcl RUN_LOG_NAME_STEM=eco_5_repair \
+	    ECO_REPAIR_INPUT=eco_4_route ECO_REPAIR_OUTPUT=eco_5_repair
+	$(ECO_STAGE) $(ECO_STAMPS)/reroute2.md5 $(ECO_RESULTS)/eco_6_route.odb \
+	  $(ECO_RESULTS)/eco_5_repair.odb $(ECO_RESULTS)/eco_5_repair.sdc flow/dbs_lane_eco/route.tcl $(ECO_CONFIG) -- \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/dbs_lane_eco/route.tcl RUN_LOG_NAME_STEM=eco_6_route \
+	    ECO_ROUTE_INPUT=eco_5_repair ECO_ROUTE_OUTPUT=eco_6_route
 	$(ECO_STAGE) $(ECO_STAMPS)/fill.md5 $(ECO_RESULTS)/6_1_fill.odb \
-	  $(ECO_RESULTS)/eco_4_route.odb $(ECO_RESULTS)/eco_4_route.sdc flow/dbs_lane_eco/fill.tcl $(ECO_CONFIG) -- \
-	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/dbs_lane_eco/fill.tcl RUN_LOG_NAME_STEM=eco_5_fill \
-	    ECO_FILL_INPUT=eco_4_route
+	  $(ECO_RESULTS)/eco_6_route.odb $(ECO_RESULTS)/eco_6_route.sdc flow/dbs_lane_eco/fill.tcl $(ECO_CONFIG) -- \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/dbs_lane_eco/fill.tcl RUN_LOG_NAME_STEM=eco_7_fill \
+	    ECO_FILL_INPUT=eco_6_route
 
 # ORFS's final stage on the filled database: parasitics, netlist, GDS. The
 # final SDC is the fill stage's, as ORFS copies it for its own variants.

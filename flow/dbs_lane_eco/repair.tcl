@@ -13,7 +13,8 @@ foreach inst [[[$frozen getChip] getBlock] getInsts] {
 }
 
 # Parasitics of the routed layout, as the final stage extracts them
-read_spef $::env(RESULTS_DIR)/$::env(ECO_REPAIR_INPUT).spef
+read_spef -corner slow $::env(RESULTS_DIR)/$::env(ECO_REPAIR_INPUT).slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/$::env(ECO_REPAIR_INPUT).fast.spef
 set_propagated_clock [all_clocks]
 
 proc worst_slack {corner delay} {
