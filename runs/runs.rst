@@ -687,3 +687,23 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0
      - 433,725
      - b3d6aed
+   * - eco-rate-5
+     - ``dbs_lane_eco``
+     - the accumulator change on lane-rate-8 with its repair round on sign-off's extraction (one round); sign-off run stopped after its slack check
+     - -0.103 (2 endpoints, sign-off)
+     - -0.148
+     - -
+     - 0
+     - -
+     - -
+     - cbe5767 (one round)
+   * - eco-rate-6
+     - ``dbs_lane_eco``
+     - the same with a second repair round on the extraction of the first round's routed result; full sign-off run with ``--record``: SIGNOFF OPEN, 29 checks passed, mutants open (25 of 30); frozen check, merge slack (+2.263), scan shift passed
+     - +0.225 (sign-off)
+     - 0
+     - +0.091 slow, +0.029 fast (sign-off)
+     - 0
+     - 0
+     - 433,741
+     - cbe5767

@@ -14,19 +14,19 @@ dbs_lane,synth_cells,22192
 dbs_lane,timed_endpoints,16807
 dbs_lane,wire_length_um,1.12855e+06
 dbs_lane_eco,bench_updates_per_cycle,3.805
-dbs_lane_eco,cell_area_um2,433725
+dbs_lane_eco,cell_area_um2,433741
 dbs_lane_eco,core_area_um2,991234
 dbs_lane_eco,die_area_um2,1.04031e+06
 dbs_lane_eco,excepted_endpoints,3628
 dbs_lane_eco,exceptions,6
-dbs_lane_eco,hold_slack_ns,0.028877
+dbs_lane_eco,hold_slack_ns,0.028835
 dbs_lane_eco,max_delays_ns,58.333
 dbs_lane_eco,period_ns,8.333
-dbs_lane_eco,power_mw,24.499
-dbs_lane_eco,setup_slack_ns,-0.627636
+dbs_lane_eco,power_mw,24.4983
+dbs_lane_eco,setup_slack_ns,0.224597
 dbs_lane_eco,synth_cells,22357
 dbs_lane_eco,timed_endpoints,16905
-dbs_lane_eco,wire_length_um,1.18458e+06
+dbs_lane_eco,wire_length_um,1.1846e+06
 dbs_top,bench_updates_per_cycle,3.401
 dbs_top,cell_area_um2,815694
 dbs_top,core_area_um2,1.16331e+07

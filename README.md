@@ -12,7 +12,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 **The present tree is not signed off, and its top has not been routed.** Its RTL differs from release 1.1 in the path of an update from a lane to its bank (Specification, Data path and Throughput). Each lane holds 24 update credits that its four destination partitions share. Each crossbar input has a head per partition and a 23-entry pool that the partitions share, and the pool refills only heads that are empty at the start of a cycle. Each crossbar output grants one update a cycle for each bank of its partition, into a grid port with a 27-bit lane per bank. The bank queues hold 9 updates. With every bin passing, the RTL gives 3.861 updates per cycle on the workload and 3.187 and 3.346 on scenes A and B, and every car of `make rate-scenes` (67) and `make rate-sweep` (387) reaches 2.5, the lowest being car Q at 2.694 (run rate-3 of the update-rate record). Both update-rate checks pass.
 
-The present RTL's partition was laid out and signed off as run lane-rate-8, which ends SIGNOFF OPEN on its mutant bar alone (25 of 30 caught, 85% needed) with every other check passed and every project check of it passed. The runs before it found one scan chain's end loading its flop to 323.5 fF against 300 fF, and the partition flow now puts a relay beside a chain end that lies far from its scan_out pin. The accumulator change was built on it by its unchanged script (run eco-rate-4). Its outline, pins and frozen cells pass the frozen check, but its sign-off fails setup by 0.628 ns on the clamp's path from the new ceiling register into bank 0, which the ECO's repair round left on the smallest cells after buffering it for fanout.
+The present RTL's partition was laid out and signed off as run lane-rate-8, which ends SIGNOFF OPEN on its mutant bar alone (25 of 30 caught, 85% needed) with every other check passed and every project check of it passed. The runs before it found one scan chain's end loading its flop to 323.5 fF against 300 fF, and the partition flow now puts a relay beside a chain end that lies far from its scan_out pin. The accumulator change, built on it by its script (run eco-rate-6), also ends SIGNOFF OPEN on its mutant bar alone, with its outline, pins and frozen cells unchanged (frozen check passed) and every project check of it passed. Its repair rounds now read parasitics extracted as sign-off extracts them, and a second round repairs on the first round's routed result. Before that change the script's repair had read the clamp's path from the new ceiling register on plain OpenRCX and left it 0.628 ns short at sign-off (run eco-rate-4).
 
 The top of the present RTL (run top-rate-7) placed and built its clock tree with setup met on the flow's estimates, but global routing did not clear its overflow in the corridor between staging SRAM 0 and partition P1, through which the second port lane of P0 and P1 also runs, and that run was stopped. From the same tree-stage database, with smaller global-routing reserves on Metal2 and Metal3 in the top's own routing step, global routing ends with no overflow. Its timing repair after global routing, detailed routing and repair rounds had not finished when this status was written.
 
@@ -20,20 +20,21 @@ The top's repair rounds were mended on the previous RTL's routed top (run top-ra
 
 Flat timing now reads the standard cells' Liberty that the flow and the sign-off command read. The 0.285 ns by which it read top-rate-5's refill path worse than that top's sign-off came from the kit's own Liberty, a later revision with other tables, and the block has not been timed on that revision.
 
-Each item that is not met stands in `signoff/pending` with its figure: the partitions' mutant bars (25 of 30 caught, 85% needed, with no input that the Interface allows reaching the five survivors), the changed partition's setup slack, the top's setup slack, flat timing and clock spread as last measured on the previous RTL's top, and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case. Not run on the present RTL: the top's repair rounds and sign-off, the top on the changed partition, flat timing, the top's clock spread, the release bars, the hand-off views and `make signoff` in one call. The Integration notes still describe the layout of commit 3232bdf and say how the present RTL differs.
+Each item that is not met stands in `signoff/pending` with its figure: the partitions' mutant bars (25 of 30 caught, 85% needed, with no input that the Interface allows reaching the five survivors), the top's setup slack, flat timing and clock spread as last measured on the previous RTL's top, and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case. Not run on the present RTL: the top's repair rounds and sign-off, the top on the changed partition, flat timing, the top's clock spread, the release bars, the hand-off views and `make signoff` in one call. The Integration notes still describe the layout of commit 3232bdf and say how the present RTL differs.
 
 The accumulator change's scripted ECO and its patches apply to the present RTL unchanged, and no ECO or metal change script is left in the tree that the layout no longer needs.
 
 ## Targets and results
 
-Every figure names its run. rate-3 is the present RTL's update-rate run, lane-rate-8 its partition, eco-rate-4 the accumulator change on it and top-rate-7 its top, so far as it went, and CI is a clean-clone CI run of commit 2d08414. top-rate-5 is the top of the previous RTL (the refill fix, commit 24cef1b) with its signed figures, top-rate-6 that top's routed base with the mended repair rounds, and eco-rate-3 and top-eco-rate-3 the accumulator change and its top on that RTL (`runs/update-rate.rst`). "release run" is the `make signoff` of release 1.1. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
+Every figure names its run. rate-3 is the present RTL's update-rate run, lane-rate-8 its partition, eco-rate-6 the accumulator change on it and top-rate-7 its top, so far as it went, and CI is a clean-clone CI run of commit 2d08414. top-rate-5 is the top of the previous RTL (the refill fix, commit 24cef1b) with its signed figures, top-rate-6 that top's routed base with the mended repair rounds, and eco-rate-3 and top-eco-rate-3 the accumulator change and its top on that RTL (`runs/update-rate.rst`). "release run" is the `make signoff` of release 1.1. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; the mutant bar open (25 of 30) | lane-rate-8 |
 | Top sign-off | SIGNOFF PASS | not run on the present RTL; top-rate-5: **SIGNOFF FAIL**, setup -0.040 ns (listed open) and levels | top-rate-7, top-rate-5 |
-| Changed partition sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed; failed setup (-0.628 ns on the clamp's path from the ceiling register), mutant bar open (25 of 30) | eco-rate-4 |
-| Changed partition outline and pins | unchanged | unchanged (frozen check passed) | eco-rate-4 |
+| Changed partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; the mutant bar open (25 of 30); setup +0.225 ns at slow, hold +0.029 ns at fast | eco-rate-6 |
+| Changed partition outline and pins | unchanged | unchanged (frozen check passed) | eco-rate-6 |
+| Merge-stage setup slack, changed partition, slow | at least 0 | +2.263 ns | `make eco-merge-slack`, eco-rate-6 |
 | Updates per core cycle with a ceiling of 7000 | at least 2.5 | 3.805 on the workload, the lowest rate frame 3.187 (sign-off's bench on the patched sources) | CI |
 | Top on the changed partition | SIGNOFF PASS | not run on the present RTL; top-eco-rate-3: **SIGNOFF FAIL**, setup -0.040 ns (listed open) and levels | top-eco-rate-3 |
 | Core clock, setup at slow, partition (routed, extracted) | 8.333 ns | +0.224 ns WNS func | lane-rate-8 |
