@@ -22,7 +22,7 @@ Flat timing now reads the standard cells' Liberty that the flow and the sign-off
 
 Each item that is not met stands in `signoff/pending` with its figure: the partitions' mutant bars (25 of 30 caught, 85% needed, with no input that the Interface allows reaching the five survivors), the top's setup slack, flat timing and clock spread as last measured on the previous RTL's top, and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case. Not run on the present RTL: the top's repair rounds and sign-off, the top on the changed partition, flat timing, the top's clock spread, the release bars, the hand-off views and `make signoff` in one call. The Integration notes still describe the layout of commit 3232bdf and say how the present RTL differs.
 
-The accumulator change's scripted ECO and its patches apply to the present RTL unchanged, and no ECO or metal change script is left in the tree that the layout no longer needs.
+The accumulator change's patches apply to the present RTL unchanged, and no ECO or metal change script is left in the tree that the layout no longer needs.
 
 ## Targets and results
 
