@@ -65,7 +65,7 @@ dbs_lane-stamps:
 	  fi; \
 	  mv $(LANE_WORK)/stamps/$$stage.new $(LANE_WORK)/stamps/$$stage.md5; \
 	done
-	@cd $(LANE_RESULTS) && ls -tr | xargs -r touch
+	@scripts/touch_results.sh $(LANE_RESULTS)
 
 # Stages
 dbs_lane-synth: dbs_lane-stamps

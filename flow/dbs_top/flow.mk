@@ -97,7 +97,7 @@ define top_stamps
 	  fi; \
 	  mv $(TOP_WORK)/stamps/$$stage.new $(TOP_WORK)/stamps/$$stage.md5; \
 	done
-	@cd $(TOP_RESULTS) && ls -tr | xargs -r touch
+	@scripts/touch_results.sh $(TOP_RESULTS)
 endef
 
 dbs_top-stamps:
