@@ -17,12 +17,34 @@ foreach via {Via1 Via2 Via3 Via4} {
 # Every wire between the strip west of P0 and P1 and the elbow turns the
 # corner between staging SRAM 0 and P1. With a grid port lane for each bank
 # the router could not clear its overflow there within the reserves that the
-# floorplan sets (flow/common/fastroute.tcl), so the top keeps smaller
-# reserves on Metal2 and Metal3 for global routing.
+# floorplan sets (flow/common/fastroute.tcl). Metal2 and Metal3 keep smaller
+# reserves here. Metal4 and Metal5 carry no cell pins and a tenth of their
+# tracks, so they keep only 5%: with the floorplan's 15% the router still
+# ended with 69 overflowing gcells in that corridor, 45 of them on Metal4 and
+# Metal5.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
 source $::env(TOP_FLOW_DIR)/antenna.tcl
+
+# Setup alone at global route
+# On global-route parasitics the resizer legalizes the whole top after each
+# hold buffer that it adds. On top-rate-7 its hold repair kept retrying readout
+# registers behind the partitions' rdo_rsp_data without a gain and had not
+# ended after an hour. The stage therefore repairs setup only. Hold is
+# repaired at the tree stage on placement estimates and again by every repair
+# round on the sign-off parasitics, which also moves each partition's clock to
+# the top's mean.
+if {[info commands ::orfs_repair_timing] eq ""} {
+  rename ::repair_timing ::orfs_repair_timing
+  proc ::repair_timing {args} {
+    if {[lsearch -regexp $args {^-(setup|hold|recover_power)$}] < 0} {
+      set args [linsert $args 0 -setup]
+    }
+    uplevel 1 [list ::orfs_repair_timing {*}$args]
+  }
+}
 
 # Global route's repair_design legalizes the buffers that it adds by itself,
 # at the detailed placer's default reach of 500 sites (240 um) and 100 rows.
