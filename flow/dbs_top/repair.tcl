@@ -86,6 +86,32 @@ foreach line [split $violations "\n"] {
 }
 puts "repair: [dict size $overloaded] signal drivers over a capacitance or slew limit on the sign-off parasitics"
 
+# Slow drivers on failing setup paths
+# The resizer upsizes the cells of a failing path but can't buffer a routed
+# net (RSZ-0075, makeBufferedNet failed). On top-rate-8 a refill path missed
+# by 1.38 ns through a sg13g2_nand3_1 and a sg13g2_nor2_2 that each drove 85
+# to 230 fF over several hundred microns with a 1.2 to 1.5 ns edge, and the
+# rounds could only resize around them. Every gate on a failing setup path
+# whose output edge is slower than 0.6 ns at slow gets a sg13g2_buf_8 beside
+# it that takes all of its loads, further down.
+set slow_drivers {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.6} {
+      continue
+    }
+    lassign [find_pin $block [get_full_name $pin]] kind object
+    if {$kind ne "iterm" || $object eq "NULL" || [[[$object getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$object getNet]
+    if {![dict exists $overloaded [$net getName]]} {
+      dict set slow_drivers [$net getName] $object
+    }
+  }
+}
+puts "repair: [dict size $slow_drivers] drivers slower than 0.6 ns on failing setup paths on the sign-off parasitics"
+
 # A round that finds nothing to repair writes no database, and the run that it
 # started from is the result.
 set crowded 0
@@ -689,17 +715,18 @@ dict for {net_name far} $slow_sinks {
 }
 puts "repair: $added_buffers clock buffers added"
 
-# Each listed driver takes the next drive strength of its own cell, which
-# doubles its capacitance limit (sg13g2_sdfrbp_1 to _2: 300 to 600 fF), or,
-# for a partition pin or a cell without a stronger twin, a buffer beside it
-# that takes all of its loads.
+# Each driver over a limit takes the next drive strength of its own cell,
+# which doubles its capacitance limit (sg13g2_sdfrbp_1 to _2: 300 to 600 fF),
+# or, for a partition pin or a cell without a stronger twin, a buffer beside
+# it that takes all of its loads. Each slow driver takes the buffer.
 set upsized 0
 set buffered 0
-dict for {net_name driver} $overloaded {
+dict for {net_name driver} [dict merge $overloaded $slow_drivers] {
   set inst [$driver getInst]
   set master [$inst getMaster]
   set stronger NULL
-  if {![$master isBlock] && [regexp {^(.*)_([0-9]+)$} [$master getName] -> family strength]} {
+  if {![dict exists $slow_drivers $net_name] && ![$master isBlock]
+      && [regexp {^(.*)_([0-9]+)$} [$master getName] -> family strength]} {
     set stronger [[ord::get_db] findMaster ${family}_[expr {$strength * 2}]]
   }
   if {$stronger ne "NULL" && [$inst swapMaster $stronger]} {
