@@ -669,14 +669,34 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - b3d6aed
    * - top-rate-7
      - ``dbs_top``
-     - per-bank grants on lane-rate-6's views: placement +0.126, tree stage +0.002 after repair (estimates); global route did not remove its overflow in the corridor between staging SRAM 0 and P1 (three rounds of 30 extra iterations), stopped as not converging; the route stage again with smaller Metal2 and Metal3 reserves (f908ce9): no overflow after 22 extra iterations, setup +0.003 after the stage's repair (estimate); its hold repair on the readout registers behind the partitions' ``rdo_rsp_data`` still at -0.095 after 50 iterations and running when this row was written
+     - per-bank grants on lane-rate-6's views: placement +0.126, tree stage +0.002 after repair (estimates); global route did not remove its overflow in the corridor between staging SRAM 0 and P1 (three rounds of 30 extra iterations), stopped as not converging; the route stage again with smaller Metal2 and Metal3 reserves (f908ce9): no overflow after 22 extra iterations, setup +0.003 after the stage's repair (estimate); its hold repair on the readout registers behind the partitions' ``rdo_rsp_data`` still at -0.095 after 50 iterations, stopped
      - +0.002 (tree stage estimate)
      - -
-     - +0.10 (tree stage estimate); -0.095 at global route, repair running
+     - +0.10 (tree stage estimate); -0.095 at global route, repair stopped
      - 155 to 408 gcells; 0 with the smaller reserves
      - -
      - -
      - 2d08414
+   * - top-rate-8
+     - ``dbs_top``
+     - per-bank grants on lane-rate-8's views: tree stage 87 min (-0.11 on the estimate); global route with 5% reserves on Metal4 and Metal5 and setup repair alone, no overflow (+0.002 after repair); routed with 0 violations; repair rounds 1 and 2 (``make dbs_top-repair``, stopped at round 3), rounds 3 and 4 from round 2 with slow drivers buffered; full sign-off runs of rounds 2 and 4 without ``--record``; round 4: SIGNOFF FAIL, 27 checks passed, failed slack, clocks (``sen0_clk`` port skew 0.534, clock edge 154 ps at typical) and record, levels open; flat timing at slow -0.126 setup and -0.479 hold; scan shift passed
+     - -0.126 (35 of 14,992 endpoints, round 4, sign-off); -1.38 on the routed base
+     - -1.332
+     - -0.496 slow, -0.367 fast (round 4, sign-off)
+     - 0
+     - 0
+     - 823,712
+     - 94dd87c (rounds 3 and 4)
+   * - top-eco-rate-4
+     - ``dbs_top_eco``
+     - top-rate-8's round 4 on eco-rate-6's views (``make dbs_top_eco`` with ``TOP_ECO_FROZEN`` naming it); full sign-off run without ``--record``: SIGNOFF FAIL, the frozen top's slack and clocks misses; frozen check, DRC, LVS and IR drop passed
+     - -0.126 (the same 35 endpoints, sign-off)
+     - -1.332
+     - -0.474 slow, -0.355 fast (sign-off)
+     - 0
+     - 0
+     - -
+     - 94dd87c
    * - eco-rate-4
      - ``dbs_lane_eco``
      - the accumulator change on lane-rate-8 (``make dbs_lane_eco-views``); full sign-off run with ``--record``: SIGNOFF FAIL, 28 checks passed, failed slack (the ceiling register through the clamp's new cells to bank 0's increment register), mutants open (25 of 30); frozen check and scan shift passed

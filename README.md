@@ -4,48 +4,48 @@ Djembe-DBS is the Doppler beam sharpening grid processor of a zonal radar SoC. I
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, packets and registers in [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), what the chip integrator receives in [doc/integration.rst](doc/integration.rst), and the repository, its make targets, the outline and the project's stand-in checks in [doc/project.rst](doc/project.rst).
 
-<img src="runs/dbs_top-refill-layout.png" alt="Top level routed (run top-rate-5, the last routed top, of the previous RTL; its repair variant): the L around the notch, partitions P0 and P1 in the west arm, P2 and P3 in the south arm, staging SRAMs on the west edge of the elbow" width="420">
+<img src="runs/dbs_top-grants-layout.png" alt="Top level of the present RTL routed (run top-rate-8, its second repair round): the L around the notch, partitions P0 and P1 in the west arm, P2 and P3 in the south arm, staging SRAMs on the west edge of the elbow" width="420">
 
 ## Status
 
 **Release 1.1 (commit 56bed5e) is the signed-off release; the previous release is 1.0 (commit 8fcfa3d).** Its `make signoff`, one call in a clean clone on an empty build folder with nothing pulled, ran 32 steps in 6 h 48 min with none failing, gave SIGNOFF PASS and passed the release bars at all four levels; its record is `runs/release-1.1.rst`.
 
-**The present tree is not signed off, and its top has not been routed.** Its RTL differs from release 1.1 in the path of an update from a lane to its bank (Specification, Data path and Throughput). Each lane holds 24 update credits that its four destination partitions share. Each crossbar input has a head per partition and a 23-entry pool that the partitions share, and the pool refills only heads that are empty at the start of a cycle. Each crossbar output grants one update a cycle for each bank of its partition, into a grid port with a 27-bit lane per bank. The bank queues hold 9 updates. With every bin passing, the RTL gives 3.861 updates per cycle on the workload and 3.187 and 3.346 on scenes A and B, and every car of `make rate-scenes` (67) and `make rate-sweep` (387) reaches 2.5, the lowest being car Q at 2.694 (run rate-3 of the update-rate record). Both update-rate checks pass.
+**The present tree is not signed off.** Its RTL differs from release 1.1 in the path of an update from a lane to its bank (Specification, Data path and Throughput). Each lane holds 24 update credits that its four destination partitions share. Each crossbar input has a head per partition and a 23-entry pool that the partitions share, and the pool refills only heads that are empty at the start of a cycle. Each crossbar output grants one update a cycle for each bank of its partition, into a grid port with a 27-bit lane per bank. The bank queues hold 9 updates. With every bin passing, the RTL gives 3.861 updates per cycle on the workload and 3.187 and 3.346 on scenes A and B, and every car of `make rate-scenes` (67) and `make rate-sweep` (387) reaches 2.5, the lowest being car Q at 2.694 (run rate-3 of the update-rate record). Both update-rate checks pass.
 
 The present RTL's partition was laid out and signed off as run lane-rate-8, which ends SIGNOFF OPEN on its mutant bar alone (25 of 30 caught, 85% needed) with every other check passed and every project check of it passed. The runs before it found one scan chain's end loading its flop to 323.5 fF against 300 fF, and the partition flow now puts a relay beside a chain end that lies far from its scan_out pin. The accumulator change, built on it by its script (run eco-rate-6), also ends SIGNOFF OPEN on its mutant bar alone, with its outline, pins and frozen cells unchanged (frozen check passed) and every project check of it passed. Its repair rounds now read parasitics extracted as sign-off extracts them, and a second round repairs on the first round's routed result. Before that change the script's repair had read the clamp's path from the new ceiling register on plain OpenRCX and left it 0.628 ns short at sign-off (run eco-rate-4).
 
-The top of the present RTL (run top-rate-7) placed and built its clock tree with setup met on the flow's estimates, but global routing did not clear its overflow in the corridor between staging SRAM 0 and partition P1, through which the second port lane of P0 and P1 also runs, and that run was stopped. From the same tree-stage database, with smaller global-routing reserves on Metal2 and Metal3 in the top's own routing step, global routing ends with no overflow. Its timing repair after global routing, detailed routing and repair rounds had not finished when this status was written.
+The present RTL's top was laid out as run top-rate-8 on lane-rate-8's views. Global routing ends with no overflow now that the top keeps 5% of Metal4 and Metal5 and 30% of Metal3 in reserve, and its timing repair handles setup alone, since its hold repair had run for over an hour on the readout registers behind the partitions (run top-rate-7). Detailed routing ends with no violation. On sign-off's parasitics the routed base missed setup by 1.38 ns on lane 0's refill path, from its crossbar input's pool to the heads' refill registers, through gates that drive long nets across the band below P1 with 1.2 to 1.5 ns edges. The repair rounds' resizer could not buffer those nets, so each round now puts a buffer after every gate on a failing setup path whose edge is slower than 0.6 ns. Four rounds ran. The full sign-off run of the fourth round's result ends SIGNOFF FAIL, with 27 checks passed, DRC, LVS and IR drop among them: setup -0.126 ns on 35 of 14,992 endpoints (the refill path), hold -0.367 ns at fast and -0.496 ns at slow on the readout registers behind `u_lane0`'s `rdo_rsp_data`, the skew of `sen0_clk`'s port registers at 0.534 ns against 0.5, a clock edge of 154 ps against 150 at typical on 8 pins, `levels` (the partition OPEN) and `record` (the run was not recorded). The rounds' clock spread mend does not converge on this top. Its relays are placed and measured on unrouted wires, and the top's own sinks spread 0.600 ns on the routed base, then 0.753, 0.579 and 1.120 ns at the starts of rounds 2 to 4, and 1.197 ns on the fourth round's result, against 0.4 ns. The late leaves that it left cause the hold misses (the readout register's clock comes through two of its relays). Rounds 1 and 2 ran under `make dbs_top-repair`, rounds 3 and 4 from round 2 by the same commands with the buffering added, and the rounds were stopped after four with misses left.
 
-The top's repair rounds were mended on the previous RTL's routed top (run top-rate-6, on top-rate-5's routed base). A net whose global route misses some of its pins (RSZ-0074) is now left out of the round's timing repair instead of stopping the round, and the clock spread mend now takes every sink outside the 0.36 ns window that holds the most of the top's sinks. Five rounds on that base met setup and hold on the rounds' own timing of sign-off's parasitics and brought the top's own clock spread from 0.604 ns to 0.410 ns, with the fifth round still mending when the rounds' limit ended them, so that run was not signed off.
+The top on the changed partition, round 4's result on eco-rate-6's views (run top-eco-rate-4), ends its full sign-off run with the same top-level misses (setup -0.126 ns, hold -0.355 ns at fast), with DRC, LVS, IR drop and its frozen check passed.
 
-Flat timing now reads the standard cells' Liberty that the flow and the sign-off command read. The 0.285 ns by which it read top-rate-5's refill path worse than that top's sign-off came from the kit's own Liberty, a later revision with other tables, and the block has not been timed on that revision.
+Flat timing reads the standard cells' Liberty that the flow and the sign-off command read, the ORFS platform's copy (revision 0.1.3). The kit's own Liberty is a later revision with other tables, and the block has not been timed on it. Flat timing of top-rate-8's fourth round with lane-rate-8 reads setup -0.126 ns at slow, equal to the top's sign-off, and hold -0.479 ns at slow and -0.362 ns at fast on the readout path behind `u_lane0`.
 
-Each item that is not met stands in `signoff/pending` with its figure: the partitions' mutant bars (25 of 30 caught, 85% needed, with no input that the Interface allows reaching the five survivors), the top's setup slack, flat timing and clock spread as last measured on the previous RTL's top, and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case. Not run on the present RTL: the top's repair rounds and sign-off, the top on the changed partition, flat timing, the top's clock spread, the release bars, the hand-off views and `make signoff` in one call. The Integration notes still describe the layout of commit 3232bdf and say how the present RTL differs.
+Each item that is not met stands in `signoff/pending` with its figure: the partitions' mutant bars (25 of 30 caught, 85% needed, with no input that the Interface allows reaching the five survivors), the present top's setup, hold, port skew and clock edge misses in both tops, flat timing and clock spread, and the two antenna rows, which rest on the project's stricter deck because the sign-off command can't see the case. Not run on the present RTL: the hand-off views, the release bars and `make signoff` in one call. The Integration notes still describe the layout of commit 3232bdf and say how the present RTL differs.
 
 The accumulator change's patches apply to the present RTL unchanged, and no ECO or metal change script is left in the tree that the layout no longer needs.
 
 ## Targets and results
 
-Every figure names its run. rate-3 is the present RTL's update-rate run, lane-rate-8 its partition, eco-rate-6 the accumulator change on it and top-rate-7 its top, so far as it went, and CI is a clean-clone CI run of commit 2d08414. top-rate-5 is the top of the previous RTL (the refill fix, commit 24cef1b) with its signed figures, top-rate-6 that top's routed base with the mended repair rounds, and eco-rate-3 and top-eco-rate-3 the accumulator change and its top on that RTL (`runs/update-rate.rst`). "release run" is the `make signoff` of release 1.1. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
+Every figure names its run. rate-3 is the present RTL's update-rate run, lane-rate-8 its partition, eco-rate-6 the accumulator change on it, top-rate-8 its top (the full sign-off run of its fourth repair round) and top-eco-rate-4 that top on eco-rate-6's views, and CI is a clean-clone CI run of commit 2d08414 (`runs/update-rate.rst`). "release run" is the `make signoff` of release 1.1. Placement figures use ideal clocks and estimated parasitics, so they are estimates.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; the mutant bar open (25 of 30) | lane-rate-8 |
-| Top sign-off | SIGNOFF PASS | not run on the present RTL; top-rate-5: **SIGNOFF FAIL**, setup -0.040 ns (listed open) and levels | top-rate-7, top-rate-5 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks passed; failed slack and clocks (listed open since) and record (run without `--record`), levels open | top-rate-8 |
 | Changed partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; the mutant bar open (25 of 30); setup +0.225 ns at slow, hold +0.029 ns at fast | eco-rate-6 |
 | Changed partition outline and pins | unchanged | unchanged (frozen check passed) | eco-rate-6 |
 | Merge-stage setup slack, changed partition, slow | at least 0 | +2.263 ns | `make eco-merge-slack`, eco-rate-6 |
 | Updates per core cycle with a ceiling of 7000 | at least 2.5 | 3.805 on the workload, the lowest rate frame 3.187 (sign-off's bench on the patched sources) | CI |
-| Top on the changed partition | SIGNOFF PASS | not run on the present RTL; top-eco-rate-3: **SIGNOFF FAIL**, setup -0.040 ns (listed open) and levels | top-eco-rate-3 |
+| Top on the changed partition | SIGNOFF PASS | **SIGNOFF FAIL**, the frozen top's misses (setup -0.126 ns, hold -0.355 ns at fast) and levels; frozen check, DRC, LVS and IR drop passed | top-eco-rate-4 |
 | Core clock, setup at slow, partition (routed, extracted) | 8.333 ns | +0.224 ns WNS func | lane-rate-8 |
 | Hold, partition, slow and fast | 0 | +0.092 ns, +0.033 ns | lane-rate-8 |
-| Core clock, setup at slow, top (routed, extracted) | 8.333 ns | not routed on the present RTL (top-rate-7: +0.002 ns at the tree stage, estimate); top-rate-5: **-0.040 ns** on 2 of 14,787 endpoints (listed open); top-rate-6: +0.09 ns at the start of its fifth repair round, not signed off | top-rate-7, top-rate-5, top-rate-6 |
-| Hold, top, slow and fast | 0 | top-rate-5: +0.142 ns, +0.078 ns | top-rate-5 |
-| Flat timing across both levels, slow and fast | 8.333 ns, hold 0 | not run on the present RTL; top-rate-5: **setup -0.040 ns** at slow on the cell Liberty that sign-off reads (listed open; -0.325 ns on the kit's later revision), hold +0.142 ns at slow, fast not run on that Liberty | top-rate-5 |
-| Top's own `clk` flops and gates, sign-off parasitics (`scripts/clock_arrivals.tcl`) | spread at most 0.4 ns | top-rate-5: **0.604 ns** (listed open); top-rate-6: 0.410 ns after five repair rounds, not signed off | top-rate-5, top-rate-6 |
+| Core clock, setup at slow, top (routed, extracted) | 8.333 ns | **-0.126 ns** on 35 of 14,992 endpoints, the refill path (listed open; -1.38 ns on the routed base) | top-rate-8 |
+| Hold, top, slow and fast | 0 | **-0.496 ns, -0.367 ns**, readout registers behind `u_lane0` on a late clock leaf (listed open) | top-rate-8 |
+| Flat timing across both levels, slow and fast | 8.333 ns, hold 0 | **setup -0.126 ns** at slow (the refill path, as the top's sign-off), **hold -0.479 ns** at slow and **-0.362 ns** at fast (the readout path behind `u_lane0`), listed open | top-rate-8 with lane-rate-8 |
+| Top's own `clk` flops and gates, sign-off parasitics (`scripts/clock_arrivals.tcl`) | spread at most 0.4 ns | **1.197 ns** (3.397 to 4.594 ns) after four repair rounds (listed open; 0.600 ns on the routed base) | top-rate-8 |
 | Merge-stage setup slack, partition, slow | at least 1.5 ns | +2.247 ns | lane-rate-8 |
-| Static IR drop | 1.5% per rail at each level | partition 0.054% at 24.5 mW (lane-rate-8); top 0.311% at 147.1 mW (top-rate-5) | lane-rate-8, top-rate-5 |
-| Antenna, stricter deck (own check) | ratio 200 | 0 markers on the partition (lane-rate-8); on the top, 0 markers on top-rate-5, not run on the present RTL | lane-rate-8, top-rate-5 |
+| Static IR drop | 1.5% per rail at each level | partition 0.054% at 24.5 mW (lane-rate-8); top 0.208% at 145.5 mW (top-rate-8) | lane-rate-8, top-rate-8 |
+| Antenna, stricter deck (own check) | ratio 200 | 0 markers on the partition (lane-rate-8); on the present top not finished when this table was written; 0 markers on top-rate-5, the previous RTL's top | lane-rate-8, top-rate-5 |
 | Updates per core cycle, every bin passing | at least 2.5 on every rate scene | workload 3.861, scenes A 3.187 and B 3.346; cars P, Q and R 3.250, 2.694 and 2.746; `make rate-scenes` 0 of 67 below 2.5, `make rate-sweep` 0 of 387, random cars from 2.798 | rate-3 |
 | Update latency without contention | 5 core cycles | 4 and 5, longest 5 over 2,615 (workload) and 2,640 (random) updates measured, contention judged per bank | `scripts/update_latency.sh` on the present RTL |
 | Partition cells | 17,000 estimated, 34,000 limit | 22,192 cells from synthesis, 20,802 logic cells | lane-rate-8 |
