@@ -16,7 +16,7 @@ The present RTL's partition was laid out and signed off as run lane-rate-8, whic
 
 The present RTL's top was laid out as run top-rate-8 on lane-rate-8's views. Global routing ends with no overflow now that the top keeps 5% of Metal4 and Metal5 and 30% of Metal3 in reserve, and its timing repair handles setup alone, since its hold repair had run for over an hour on the readout registers behind the partitions (run top-rate-7). Detailed routing ends with no violation. On sign-off's parasitics the routed base missed setup by 1.38 ns on lane 0's refill path, from its crossbar input's pool to the heads' refill registers, through gates that drive long nets across the band below P1 with 1.2 to 1.5 ns edges. The repair rounds' resizer could not buffer those nets, so each round now puts a buffer after every gate on a failing setup path whose edge is slower than 0.6 ns. Four rounds ran. The full sign-off run of the fourth round's result ends SIGNOFF FAIL, with 27 checks passed, DRC, LVS and IR drop among them: setup -0.126 ns on 35 of 14,992 endpoints (the refill path), hold -0.367 ns at fast and -0.496 ns at slow on the readout registers behind `u_lane0`'s `rdo_rsp_data`, the skew of `sen0_clk`'s port registers at 0.534 ns against 0.5, a clock edge of 154 ps against 150 at typical on 8 pins, `levels` (the partition OPEN) and `record` (the run was not recorded). The rounds' clock spread mend does not converge on this top. Its relays are placed and measured on unrouted wires, and the top's own sinks spread 0.600 ns on the routed base, then 0.753, 0.579 and 1.120 ns at the starts of rounds 2 to 4, and 1.197 ns on the fourth round's result, against 0.4 ns. The late leaves that it left cause the hold misses (the readout register's clock comes through two of its relays). Rounds 1 and 2 ran under `make dbs_top-repair`, rounds 3 and 4 from round 2 by the same commands with the buffering added, and the rounds were stopped after four with misses left.
 
-The top on the changed partition, round 4's result on eco-rate-6's views (run top-eco-rate-4), ends its full sign-off run with the same top-level misses (setup -0.126 ns, hold -0.355 ns at fast), with DRC, LVS, IR drop and its frozen check passed.
+The top on the changed partition, round 4's result on eco-rate-6's views (run top-eco-rate-4), ends its full sign-off run with the same top-level misses (setup -0.126 ns, hold -0.355 ns at fast), with DRC, LVS, IR drop and its frozen check passed. Its flat timing with eco-rate-6 reads setup -0.126 ns at slow and hold -0.459 ns at slow and -0.350 ns at fast.
 
 Flat timing reads the standard cells' Liberty that the flow and the sign-off command read, the ORFS platform's copy (revision 0.1.3). The kit's own Liberty is a later revision with other tables, and the block has not been timed on it. Flat timing of top-rate-8's fourth round with lane-rate-8 reads setup -0.126 ns at slow, equal to the top's sign-off, and hold -0.479 ns at slow and -0.362 ns at fast on the readout path behind `u_lane0`.
 
@@ -45,7 +45,7 @@ Every figure names its run. rate-3 is the present RTL's update-rate run, lane-ra
 | Top's own `clk` flops and gates, sign-off parasitics (`scripts/clock_arrivals.tcl`) | spread at most 0.4 ns | **1.197 ns** (3.397 to 4.594 ns) after four repair rounds (listed open; 0.600 ns on the routed base) | top-rate-8 |
 | Merge-stage setup slack, partition, slow | at least 1.5 ns | +2.247 ns | lane-rate-8 |
 | Static IR drop | 1.5% per rail at each level | partition 0.054% at 24.5 mW (lane-rate-8); top 0.208% at 145.5 mW (top-rate-8) | lane-rate-8, top-rate-8 |
-| Antenna, stricter deck (own check) | ratio 200 | 0 markers on the partition (lane-rate-8); on the present top not finished when this table was written; 0 markers on top-rate-5, the previous RTL's top | lane-rate-8, top-rate-5 |
+| Antenna, stricter deck (own check) | ratio 200 | 0 markers on the partition (lane-rate-8); 0 markers on the top (top-rate-8's fourth round) | lane-rate-8, top-rate-8 |
 | Updates per core cycle, every bin passing | at least 2.5 on every rate scene | workload 3.861, scenes A 3.187 and B 3.346; cars P, Q and R 3.250, 2.694 and 2.746; `make rate-scenes` 0 of 67 below 2.5, `make rate-sweep` 0 of 387, random cars from 2.798 | rate-3 |
 | Update latency without contention | 5 core cycles | 4 and 5, longest 5 over 2,615 (workload) and 2,640 (random) updates measured, contention judged per bank | `scripts/update_latency.sh` on the present RTL |
 | Partition cells | 17,000 estimated, 34,000 limit | 22,192 cells from synthesis, 20,802 logic cells | lane-rate-8 |
