@@ -12,9 +12,9 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 **The present tree is not signed off.** Its RTL differs from release 1.1 in the path of an update from a lane to its bank (Specification, Data path and Throughput). Each lane holds 24 update credits that its four destination partitions share. Each crossbar input has a head per partition and a 23-entry pool that the partitions share, and the pool refills only heads that are empty at the start of a cycle. Each crossbar output grants one update a cycle for each bank of its partition, into a grid port with a 27-bit lane per bank. The bank queues hold 9 updates. With every bin passing, the RTL gives 3.861 updates per cycle on the workload and 3.187 and 3.346 on scenes A and B, and every car of `make rate-scenes` (67) and `make rate-sweep` (387) reaches 2.5, the lowest being car Q at 2.694 (run rate-3 of the update-rate record). Both update-rate checks pass.
 
-The present RTL's partition was laid out and signed off as run lane-rate-8, which ends SIGNOFF OPEN on its mutant bar alone (25 of 30 caught, 85% needed) with every other check passed and every project check of it passed. The runs before it found one scan chain's end loading its flop to 323.5 fF against 300 fF, and the partition flow now puts a relay beside a chain end that lies far from its scan_out pin. The accumulator change, built on it by its script (run eco-rate-6), also ends SIGNOFF OPEN on its mutant bar alone, with its outline, pins and frozen cells unchanged (frozen check passed) and every project check of it passed. Its repair rounds now read parasitics extracted as sign-off extracts them, and a second round repairs on the first round's routed result. Before that change the script's repair had read the clamp's path from the new ceiling register on plain OpenRCX and left it 0.628 ns short at sign-off (run eco-rate-4).
+The present RTL's partition was laid out and signed off as run lane-rate-8, which ends SIGNOFF OPEN on its mutant bar alone (25 of 30 caught, 85% needed) with every other check passed and every project check of it passed. The accumulator change, built on it by its script (run eco-rate-6), also ends SIGNOFF OPEN on its mutant bar alone, with its outline, pins and frozen cells unchanged (frozen check passed) and every project check of it passed.
 
-The present RTL's top was laid out as run top-rate-8 on lane-rate-8's views. Global routing ends with no overflow now that the top keeps 5% of Metal4 and Metal5 and 30% of Metal3 in reserve, and its timing repair handles setup alone, since its hold repair had run for over an hour on the readout registers behind the partitions (run top-rate-7). Detailed routing ends with no violation. On sign-off's parasitics the routed base missed setup by 1.38 ns on lane 0's refill path, from its crossbar input's pool to the heads' refill registers, through gates that drive long nets across the band below P1 with 1.2 to 1.5 ns edges. The repair rounds' resizer could not buffer those nets, so each round now puts a buffer after every gate on a failing setup path whose edge is slower than 0.6 ns. Four rounds ran. The full sign-off run of the fourth round's result ends SIGNOFF FAIL, with 27 checks passed, DRC, LVS and IR drop among them: setup -0.126 ns on 35 of 14,992 endpoints (the refill path), hold -0.367 ns at fast and -0.496 ns at slow on the readout registers behind `u_lane0`'s `rdo_rsp_data`, the skew of `sen0_clk`'s port registers at 0.534 ns against 0.5, a clock edge of 154 ps against 150 at typical on 8 pins, `levels` (the partition OPEN) and `record` (the run was not recorded). The rounds' clock spread mend does not converge on this top. Its relays are placed and measured on unrouted wires, and the top's own sinks spread 0.600 ns on the routed base, then 0.753, 0.579 and 1.120 ns at the starts of rounds 2 to 4, and 1.197 ns on the fourth round's result, against 0.4 ns. The late leaves that it left cause the hold misses (the readout register's clock comes through two of its relays). Rounds 1 and 2 ran under `make dbs_top-repair`, rounds 3 and 4 from round 2 by the same commands with the buffering added, and the rounds were stopped after four with misses left.
+The present RTL's top was laid out as run top-rate-8 on lane-rate-8's views, with no overflow at global routing and no violation after detailed routing, and went through four repair rounds. The full sign-off run of the fourth round's result ends SIGNOFF FAIL, with 27 checks passed, DRC, LVS and IR drop among them. It misses setup by 0.126 ns on 35 of 14,992 endpoints, on lane 1's refill path from its crossbar input's pool to a head's refill register, and hold by 0.367 ns at fast and 0.496 ns at slow on the readout registers behind `u_lane0`'s `rdo_rsp_data`. The skew of `sen0_clk`'s port registers is 0.534 ns against 0.5, and 8 clock pins see a 154 ps edge against 150 at typical. `levels` stays open on the partition, and `record` failed because the run was not recorded. The top's own sinks spread 1.197 ns against 0.4 ns. The repair rounds' clock spread mend places and measures its relays on unrouted wires and does not converge, and the late leaves that it leaves cause the hold misses. Rounds 1 and 2 ran under `make dbs_top-repair` with the previous round script, and rounds 3 and 4 from round 2 with the present one, which buffers every gate slower than 0.6 ns on a failing setup path. So `make` on this tree would not rebuild this top exactly.
 
 The top on the changed partition, round 4's result on eco-rate-6's views (run top-eco-rate-4), ends its full sign-off run with the same top-level misses (setup -0.126 ns, hold -0.355 ns at fast), with DRC, LVS, IR drop and its frozen check passed. Its flat timing with eco-rate-6 reads setup -0.126 ns at slow and hold -0.459 ns at slow and -0.350 ns at fast.
 
