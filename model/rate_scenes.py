@@ -19,13 +19,14 @@ CENTER = (Fraction(129, 2), Fraction(129, 2))
 # (D / 2, G) pairs of the required use
 SHAPES = [(64, 128), (128, 64)]
 
-# Three of the slowest cars known in the class, run on every call beside the random scenes.
+# Four of the slowest cars known in the class, run on every call beside the random scenes.
 # Each has D = 256 and G = 64 and is given as its magnitude seed, heading (hc, hs) and the four
 # poses (pos_x, pos_y in 1/4096 cells, side).
 CARS = {
     "car_p": (901, -410, 103, [(229734, 259081, 1), (236241, 284982, 1), (292143, 243402, 0), (298650, 269303, 0)]),
     "car_q": (902, 420, -157, [(292498, 271015, 0), (281082, 240475, 1), (247302, 287909, 0), (235886, 257369, 1)]),
     "car_r": (903, -709, -38, [(230109, 246142, 1), (228375, 278495, 1), (300009, 249889, 0), (298275, 282242, 0)]),
+    "car_s": (904, 415, -81, [(302234, 273293, 1), (296020, 241454, 1), (232364, 286930, 0), (226150, 255091, 0)]),
 }
 
 

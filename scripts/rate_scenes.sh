@@ -23,9 +23,9 @@ rm -rf "$work"
 mkdir -p "$work/tests/cases"
 root=$(pwd)
 
-# cars P, Q and R, then scenes 1 to N, the same set on every run
+# cars P to S, then scenes 1 to N, the same set on every run
 python3 model/rate_scenes.py --seeds "$scenes" "$work/tests/cases" || fail "the scenes could not be written"
-for name in car_p car_q car_r; do
+for name in car_p car_q car_r car_s; do
   grep -q "^$name " "$work/tests/cases/scenes.txt" || fail "$name is missing from the scenes"
 done
 total=$(wc -l < "$work/tests/cases/scenes.txt")
