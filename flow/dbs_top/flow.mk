@@ -160,9 +160,7 @@ dbs_top-report: dbs_top-final
 # found something. A round that stops with an error leaves the variant of
 # the last complete round, so that sign-off and the changed top can go on from
 # the best routed database, and the target then fails too. The rounds always
-# run again when asked for. The clock spread mend of the first rounds moves
-# the top's mean by some 20 ps, and the partitions' clocks then take a round of
-# their own, so five rounds are allowed.
+# run again when asked for, at most five of them.
 TOP_REPAIR_ROUNDS = $(TOP_WORK)/results/ihp-sg13g2/dbs_top
 TOP_REPAIR_SIGNOFF = build/signoff
 TOP_REPAIR_MAX_ROUNDS = 5

@@ -185,50 +185,20 @@ dict for {lane offset} [lane_offsets $lanes] {
   }
 }
 
-# Top clock spread on the sign-off parasitics
-# The tree stage judges its leaves on placement estimates. On extraction the
-# leaves around the staging SRAMs, whose buffers sit 300 to 400 um away, came
-# out 0.2 to 0.4 ns after the bulk of the top's flops. The sinks are every clk
-# flop and clock gate of the top. We take the 0.36 ns window that holds the
-# most of them, which leaves 40 ps of the 0.4 ns target for the error of the
-# mends' own estimates, and mend every sink outside it further down, once the
-# sinks span more than 0.4 ns.
-proc top_sinks {} {
-  set sinks [dict create]
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      dict set sinks [sta::sta_to_db_pin $pin] $pin
-    }
-  }
-  return $sinks
-}
-set ::spread_sinks [top_sinks]
-set spread_arrivals [lsort -real [lmap pin [dict values $::spread_sinks] { get_property $pin arrival_max_rise }]]
-set spread_count [llength $spread_arrivals]
-set spread_window 0.36
-set held 0
-set first 0
-for {set last 0} {$last < $spread_count} {incr last} {
-  while {[lindex $spread_arrivals $first] < [lindex $spread_arrivals $last] - $spread_window} {
-    incr first
-  }
-  if {$last - $first + 1 > $held} {
-    set held [expr {$last - $first + 1}]
-    set spread_low [lindex $spread_arrivals $first]
-  }
-}
-set spread_high [expr {$spread_low + $spread_window}]
-set spread_mean [mean $spread_arrivals]
-set spread_outliers [expr {$spread_count - $held}]
-if {[lindex $spread_arrivals end] - [lindex $spread_arrivals 0] <= 0.4} {
-  set spread_outliers 0
-}
-puts [format "repair: top clk sinks from %.3f to %.3f ns (spread %.3f ns), mean %.3f ns, %d to mend outside %.3f to %.3f ns" \
+# Top clock spread on the sign-off parasitics, reported only
+# The rounds leave the top's own tree as the tree stage built it. On top-rate-8
+# a mend here placed relays and judged them with unrouted wires, and once
+# extracted they made leaves later, so the spread grew from round to round and
+# broke hold behind the partitions' readout ports.
+set spread_arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? [continue] : [get_property $pin arrival_max_rise]}
+}]]
+puts [format "repair: top clk sinks from %.3f to %.3f ns (spread %.3f ns), mean %.3f ns" \
   [lindex $spread_arrivals 0] [lindex $spread_arrivals end] [expr {[lindex $spread_arrivals end] - [lindex $spread_arrivals 0]}] \
-  $spread_mean $spread_outliers $spread_low $spread_high]
+  [mean $spread_arrivals]]
 
-# The router takes a net as changed only from here on, so the clock mends
-# below, whose new nets would otherwise get no guides, come after this.
+# The router takes a net as changed only from here on, so the partition clock
+# mend below, whose new nets would otherwise get no guides, comes after this.
 remove_fillers
 global_route -start_incremental
 
@@ -291,249 +261,6 @@ proc clock_starts {pattern excludes} {
 set clock_changes 0
 set round_tag [file tail $results]
 
-# Clock spread mend
-# A late leaf of the free register tree takes a sg13g2_buf_16 relay at the
-# centre of the late leaves of its net within 200 um of it, fed from the
-# nearest buf_8 or buf_16 net of that tree that is early enough. Up to six
-# such nets are tried and the one that brings the leaves' flops nearest the
-# mean is kept. Flops that are early take one delay cell beside them, each
-# master tried. The new cells' wires read without parasitics here, and the
-# next round measures them extracted.
-proc spread_pin {inst name} {
-  return [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$name]
-}
-proc sink_mean {pins} {
-  return [mean [lmap pin $pins { get_property [dict get $::spread_sinks $pin] arrival_max_rise }]]
-}
-proc is_clock_buffer {inst} {
-  return [regexp {^sg13g2_(buf|dlygate4sd[123])_} [[$inst getMaster] getName]]
-}
-proc net_driver {net} {
-  foreach pin [$net getITerms] {
-    if {[[$pin getMTerm] getIoType] eq "OUTPUT"} {
-      return $pin
-    }
-  }
-  return NULL
-}
-# buffers between the clock port and a cell, or {} behind a clock gate or a
-# partition's or SRAM's own branch
-proc free_tree_path {inst} {
-  set path {}
-  while {1} {
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return {}
-    }
-    set driver [net_driver [$input getNet]]
-    if {$driver eq "NULL"} {
-      return $path
-    }
-    set inst [$driver getInst]
-    if {![is_clock_buffer $inst] || [regexp {_clock_(run|buffer|delay)} [$inst getName]]} {
-      return {}
-    }
-    lappend path $inst
-  }
-}
-set spread_changes 0
-if {$spread_outliers} {
-  # late leaves: buffers that drive top sinks and no other clock buffer
-  set late {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
-      continue
-    }
-    set sinks {}
-    set leaf 1
-    foreach pin [$net getITerms] {
-      if {$pin eq $driver} {
-        continue
-      }
-      if {[dict exists $::spread_sinks $pin]} {
-        lappend sinks $pin
-      } elseif {[is_clock_buffer [$pin getInst]] && [[[$pin getInst] findITerm X] getNet] ne "NULL"} {
-        set leaf 0
-      }
-    }
-    if {!$leaf || ![llength $sinks]} {
-      continue
-    }
-    set latest [tcl::mathfunc::max {*}[lmap pin $sinks { get_property [dict get $::spread_sinks $pin] arrival_max_rise }]]
-    set inst [$driver getInst]
-    if {$latest > $spread_high && [llength [free_tree_path $inst]]} {
-      dict lappend late [[[$inst findITerm A] getNet] getName] [list $inst $sinks]
-    }
-  }
-
-  # the free tree's nets that can feed a relay, with their arrival
-  set taps {}
-  set queue [list [[$block findBTerm clk] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach pin [$net getITerms] {
-      set inst [$pin getInst]
-      if {![$pin isInputSignal] || ![is_clock_buffer $inst] || [regexp {_clock_(run|buffer|delay)} [$inst getName]]} {
-        continue
-      }
-      set output [[$inst findITerm X] getNet]
-      if {$output eq "NULL"} {
-        continue
-      }
-      lappend queue $output
-      set loads 0
-      foreach load [$output getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-          incr loads
-        }
-      }
-      if {[[$inst getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16} && $loads < 8} {
-        lappend taps [list $output [get_property [spread_pin $inst X] arrival_max_rise] {*}[$inst getLocation]]
-      }
-    }
-  }
-
-  set relay_master [[ord::get_db] findMaster sg13g2_buf_16]
-  set relays 0
-  dict for {net_name leaves} $late {
-    # leaves of one net within 200 um of each other share a relay
-    set clusters {}
-    foreach entry $leaves {
-      lassign [[lindex $entry 0] getLocation] x y
-      set placed 0
-      for {set index 0} {$index < [llength $clusters]} {incr index} {
-        lassign [lindex [lindex $clusters $index] 0] first_x first_y
-        if {abs($x - $first_x) + abs($y - $first_y) <= [ord::microns_to_dbu 200.0]} {
-          lset clusters $index [concat [lindex $clusters $index] [list [list $x $y $entry]]]
-          set placed 1
-          break
-        }
-      }
-      if {!$placed} {
-        lappend clusters [list [list $x $y $entry]]
-      }
-    }
-    foreach cluster $clusters {
-      set members [lmap item $cluster { lindex $item 2 }]
-      set inputs [lmap entry $members { [lindex $entry 0] findITerm A }]
-      set sinks [concat {*}[lmap entry $members { lindex $entry 1 }]]
-      set centre_x [expr {round([mean [lmap item $cluster { lindex $item 0 }]])}]
-      set centre_y [expr {round([mean [lmap item $cluster { lindex $item 1 }]])}]
-      set before_mean [sink_mean $sinks]
-      set input_arrival [mean [lmap entry $members { get_property [spread_pin [lindex $entry 0] A] arrival_max_rise }]]
-      set needed [expr {$input_arrival - ($before_mean - $spread_mean) - 0.12}]
-      set ranked {}
-      foreach tap $taps {
-        lassign $tap tap_net arrival tap_x tap_y
-        if {$arrival <= $needed + 0.25 && $arrival >= $needed - 0.2 && $tap_net ne [$block findNet $net_name]} {
-          lappend ranked [list [expr {abs($tap_x - $centre_x) + abs($tap_y - $centre_y)}] $tap_net]
-        }
-      }
-      set name ${round_tag}_spread_relay_$relays
-      set best {}
-      foreach candidate [lrange [lsort -integer -index 0 $ranked] 0 5] {
-        set tap_net [lindex $candidate 1]
-        set cell [insert_delay [$block findNet $net_name] $inputs sg13g2_buf_16 $name $centre_x $centre_y]
-        [$cell findITerm A] disconnect
-        [$cell findITerm A] connect $tap_net
-        set trial [sink_mean $sinks]
-        [$cell findITerm A] disconnect
-        [$cell findITerm A] connect [$block findNet $net_name]
-        remove_delay $cell
-        puts [format "repair: spread relay trial for %s on %s, %.0f um away: flops %.3f to %.3f ns" \
-          [join [lmap entry $members { [lindex $entry 0] getName }] ,] [$tap_net getName] \
-          [ord::dbu_to_microns [lindex $candidate 0]] $before_mean $trial]
-        if {$trial < $before_mean - 0.05 && $trial > $spread_low + 0.05
-            && (![llength $best] || abs($trial - $spread_mean) < abs([lindex $best 0] - $spread_mean))} {
-          set best [list $trial $tap_net]
-        }
-      }
-      if {![llength $best]} {
-        puts [format "repair: no earlier net for the late leaves %s (flops at %.3f ns)" \
-          [join [lmap entry $members { [lindex $entry 0] getName }] ,] $before_mean]
-        continue
-      }
-      lassign $best trial tap_net
-      set taps [lsearch -all -inline -not -exact -index 0 $taps $tap_net]
-      set cell [insert_delay [$block findNet $net_name] $inputs sg13g2_buf_16 $name $centre_x $centre_y]
-      [$cell findITerm A] disconnect
-      [$cell findITerm A] connect $tap_net
-      incr relays
-      incr spread_changes
-      puts [format "repair: %s feeds %s from %s, their flops from %.3f to %.3f ns" $name \
-        [join [lmap entry $members { [lindex $entry 0] getName }] ,] [$tap_net getName] $before_mean $trial]
-    }
-  }
-
-  # A tree buffer whose leaves all took relays drives nothing now, and the
-  # router stops on a net without loads (DRT-0222), so it comes out.
-  dict for {net_name leaves} $late {
-    set net [$block findNet $net_name]
-    set loads {}
-    foreach pin [$net getITerms] {
-      if {[$pin isInputSignal]} {
-        lappend loads $pin
-      }
-    }
-    if {[llength [lsearch -all -inline -not -exact [lmap pin $loads { [[$pin getInst] getMaster] getType }] CORE_ANTENNACELL]]} {
-      continue
-    }
-    set buffer [[net_driver $net] getInst]
-    set input [[$buffer findITerm A] getNet]
-    puts "repair: [$buffer getName] drives no leaf now and comes out, with [llength $loads] antenna diodes on its net"
-    foreach pin $loads {
-      odb::dbInst_destroy [$pin getInst]
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    if {[$input getWire] ne "NULL"} {
-      odb::dbWire_destroy [$input getWire]
-    }
-  }
-
-  # early flops, by net
-  set early [dict create]
-  dict for {pin sta_pin} $::spread_sinks {
-    if {[get_property $sta_pin arrival_max_rise] < $spread_low && ![string match *gcp* [[[$pin getInst] getMaster] getName]]} {
-      dict lappend early [[$pin getNet] getName] $pin
-    }
-  }
-  set delays 0
-  dict for {net_name pins} $early {
-    set centre_x [expr {round([mean [lmap pin $pins { lindex [$pin getAvgXY] 1 }]])}]
-    set centre_y [expr {round([mean [lmap pin $pins { lindex [$pin getAvgXY] 2 }]])}]
-    set before_mean [sink_mean $pins]
-    set name ${round_tag}_spread_delay_$delays
-    set best {}
-    foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
-      set cell [insert_delay [$block findNet $net_name] $pins $master $name $centre_x $centre_y]
-      set trial [sink_mean $pins]
-      remove_delay $cell
-      if {$trial > $before_mean + 0.03 && $trial < $spread_high - 0.1
-          && (![llength $best] || abs($trial - $spread_mean) < abs([lindex $best 0] - $spread_mean))} {
-        set best [list $trial $master]
-      }
-    }
-    if {![llength $best]} {
-      puts [format "repair: no delay cell for the early flops on %s (%.3f ns)" $net_name $before_mean]
-      continue
-    }
-    lassign $best trial master
-    insert_delay [$block findNet $net_name] $pins $master $name $centre_x $centre_y
-    incr delays
-    incr spread_changes
-    puts [format "repair: %s (%s) in front of %d flops on %s, from %.3f to %.3f ns" $name $master \
-      [llength $pins] $net_name $before_mean $trial]
-  }
-  set spread_arrivals [lsort -real [lmap pin [dict values $::spread_sinks] { get_property $pin arrival_max_rise }]]
-  puts [format "repair: %d relays and %d delay cells for the clock spread, top clk sinks now read %.3f to %.3f ns, mean %.3f ns" \
-    $relays $delays [lindex $spread_arrivals 0] [lindex $spread_arrivals end] [mean $spread_arrivals]]
-}
 proc lane_cells {pattern} {
   return [lmap inst [[ord::get_db_block] getInsts] {
     expr {[string match $pattern [$inst getName]] ? $inst : [continue]}
@@ -615,7 +342,7 @@ foreach line [split $fanout_report "\n"] {
   }
 }
 
-set found [list "partition clock delay changes" $clock_changes "clock spread changes" $spread_changes slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+set found [list "partition clock delay changes" $clock_changes slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
   fanout $fanout_misses "clock fanout" $crowded "clock slew" $slow_edges \
   "gates near the antenna limit" [dict size $near_limit] "hold endpoints" [sta::endpoint_violation_count min] "setup endpoints" [sta::endpoint_violation_count max]]
 puts "repair: found [join [lmap {label count} $found {format "%d %s" $count $label}] {, }]"
