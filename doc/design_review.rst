@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second reading of the plan against the requirements added the cases from D1 on. The update-rate change after release 1.1 was reviewed the same way, twice, and its shared lane credits once more, which gave rows U1 to U5. The rate sweep's cars P, Q and R gave U6, and the review of its fix, the crossbar's per-bank grants, gave U7 to U9. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second reading of the plan against the requirements added the cases from D1 on. The update-rate change after release 1.1 was reviewed the same way, twice, and its shared lane credits once more, which gave rows U1 to U5. The rate sweep's cars P, Q and R gave U6, and the review of its fix, the crossbar's per-bank grants, gave U7 to U9. Car S, a car of the sweep's class outside its drawn scenes, gave U10. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -135,5 +135,10 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - U9
      - A pool refills a head only when it is empty at the start of a cycle, so a stalled lane's backlog for one bank leaves at one update every two cycles. With lanes 0 and 1 out of credits and 10 updates pooled each for banks 0 and 1 of one partition, the 20 updates take about 40 cycles, not 20.
      - Low
-     - None, since every scene of the table reaches 2.5. The specification's Throughput says so.
+     - Left as it was while every scene of the table reached 2.5. Car S then missed 2.5 on this cause, and the refill rule of U10 mends it.
      - ``make rate-scenes``, ``make rate-sweep``
+   * - U10
+     - Car S of the sweep's class (D = 256, G = 64, 0.103 cells a range gate, 17.4 x 7.9 cells) gave 2.470 updates per cycle. Lanes 0 to 2 had no credit in 7,839 to 10,107 of the frame's 26,532 cycles, while their pools held updates for one partition only. Because the pool refilled only a head that was empty at the start of a cycle (U9), each such backlog left at one update every two cycles.
+     - High
+     - The pool chooses its refill from its own registers among every destination with a pool entry, heads empty at the start of the cycle first and then occupied heads, in turn order. The grant, kept off the refill path, decides only whether the chosen head is refilled, so an occupied head is refilled in the cycle in which it is read. The turn stays on a head that was refilled and moves past a chosen head that was not, so a head read every cycle keeps its refills and an empty head waits at most 2 cycles. The choice order is decoded from registers alongside the pool search, so the refill path has fewer gates than before.
+     - ``make rate-scenes`` (car S, which fails below 2.5), ``make rate-sweep``, and the crossbar refill model (``make model``), which fails when empty heads alone are refilled

@@ -59,7 +59,7 @@ Data path and latency
 
 A link delivers one 32-bit word (two bins) per 10 ns, which is 1.67 bins per core cycle. A lane takes at most one bin per core cycle, so the lanes set the offered rate of at most four bins per cycle, and the staging FIFOs absorb the difference with backpressure on ``sen*_tready``.
 
-Every interface between a partition and the top is registered on both sides, with credits for flow control. A lane's update credits serve all four destinations, and the lane stalls only when it has none left (Interface, Lane processing). In the crossbar each lane has an input with a head for each destination, which that destination's output sees and reads, and a pool that the four destinations share. An update goes straight into its head when the head is empty or read in that cycle, and into the lowest free pool entry otherwise. Each cycle the pool refills at most one head that is empty at the start of the cycle, the destinations taking turns, so a head read in one cycle is refilled in the next at the earliest. The choice and the pool's read therefore come from the input's own registers, and neither the outputs' grants nor the late lane data reach them. A refill waits a cycle when the arriving update takes that head. Each head is two registers, one that only the lane writes and one that only the pool refills, with a flag choosing between them after the registers, so the lane data reaches every register it loads without a multiplexer in its path. A busy partition therefore holds up neither another lane's updates nor this lane's updates for idle partitions, until the pool is full.
+Every interface between a partition and the top is registered on both sides, with credits for flow control. A lane's update credits serve all four destinations, and the lane stalls only when it has none left (Interface, Lane processing). In the crossbar each lane has an input with a head for each destination, which that destination's output sees and reads, and a pool that the four destinations share. An update goes straight into its head when the head is empty or read in that cycle, and into the lowest free pool entry otherwise. Each cycle the pool refills at most one head, chosen from the input's own registers among the destinations that have a pool entry. Heads that are empty at the start of the cycle come first and then occupied heads, each group in turn order, and the turn stays on a head that was refilled and moves past a chosen head that was not. The outputs' grants decide only whether the chosen refill happens. An occupied head is refilled only in a cycle in which it is read, so a head that its output reads every cycle can be refilled every cycle, and a refill waits a cycle when the arriving update takes that head. Neither the grants nor the late lane data reach the choice or the pool's read, only the clock gate enables, the valid flags and the turn. Each head is two registers, one that only the lane writes and one that only the pool refills, with a flag choosing between them after the registers, so the lane data reaches every register it loads without a multiplexer in its path. A busy partition therefore holds up neither another lane's updates nor this lane's updates for idle partitions, until the pool is full.
 
 .. list-table:: Update path without contention
    :header-rows: 1
@@ -112,12 +112,12 @@ The measured figure is the updates applied in a frame divided by the core cycles
      - 0.20
      - ``hotspot`` frame 3
    * - Sweep
-     - Cars of 10 to 20 x 6 to 9 cells, any heading, both mountings of the sensors' sides, spectra staged before the frame start. The fixed cars P, Q and R run with 64 random cars, or with 384 in the wider sweep.
+     - Cars of 10 to 20 x 6 to 9 cells, any heading, both mountings of the sensors' sides, spectra staged before the frame start. The fixed cars P, Q, R and S run with 64 random cars, or with 384 in the wider sweep.
      - 128, 128 or 256, 64
      - 0.10 to 0.20
      - ``make rate-scenes``, ``make rate-sweep``
 
-The design gives 3.861 on the workload and 3.187 and 3.346 on scenes A and B. In the sweep, cars P, Q and R give 3.250, 2.694 and 2.746, the 64 random cars of ``make rate-scenes`` reach 2.5 with the lowest at 3.013 (scene 50), and the 384 of ``make rate-sweep`` with the lowest at 2.798 (scene 316), all on run rate-3 of the update-rate record. The slowest cars have D = 256 and G = 64. A head that the pool refills is refilled only when it is empty at the start of a cycle (see Data path), so a stalled lane's backlog for one bank leaves at one update every two cycles, and two stalled lanes with backlogs for the two banks of one partition give it one update per cycle, not two. Scenes outside the table have not been measured.
+The design gives 3.862 on the workload and 3.219 and 3.315 on scenes A and B. In the sweep, cars P, Q, R and S give 3.414, 2.800, 2.830 and 2.531, the 64 random cars of ``make rate-scenes`` reach 2.5 with the lowest at 3.025 (scene 50), and the 384 of ``make rate-sweep`` with the lowest at 2.886 (scene 316), all on run rate-4 of the update-rate record. The slowest cars have D = 256 and G = 64. A head that its output reads is refilled from the pool in the same cycle (see Data path), so a stalled lane's backlog for one partition can leave at one update per cycle, and two stalled lanes with backlogs for the two banks of one partition can give it two. Scenes outside the table have not been measured.
 
 The queue depth ``UPDATE_QUEUE_DEPTH`` is chosen as the depth from 4 to 16 that comes nearest 17,000 cells per partition among the depths at which every scene of the table reaches 2.5. Every depth comes to more than 17,000 cells, so this is the smallest depth that passes, which is 9 (see Sizes).
 
@@ -149,7 +149,7 @@ In the RTL the write buffer is the SRAM's own input register. Its write reaches 
 Model checking
 --------------
 
-The update credits, the crossbar input's refill and the bank pipeline are checked in small Murphi models (``make model``, described in the README beside them). The credit model has two lanes and two partitions of one bank each, 3 shared lane credits, a pool of 2 and a queue of 1, with the RTL's registers between the lane and the bank. With one bank per partition each output has one arbiter and one port lane, so two grants to one partition in one cycle are left out. It checks that no update reaches a full pool or queue, that credits are conserved over all destinations, and that one watched update is always in exactly one place. A second run of the same model with one lane idle also checks that everything drains within a derived bound once the lanes stop, since the drain check with both lanes sending does not finish in five minutes, so drain after two lanes collide is not checked. The refill model has one crossbar input with 4 destinations, 7 credits and heads read at will, and checks that an empty head whose partition has a pool entry gets it within 4 cycles. It fails on the turn rule that the review found wrong (see the design review, U3). The pipeline model has a 3-entry queue, 3 words of 2 cells, increments of 1 and 2 and a ceiling of 3, and checks that every word ends at min(ceiling, sum), that idle is high only when memory is up to date, that an update which skips its read finds its base in the merge register, and that the bank can always drain. None fits at the RTL's sizes (24 credits, 9-entry queues), so all hold fewer entries.
+The update credits, the crossbar input's refill and the bank pipeline are checked in small Murphi models (``make model``, described in the README beside them). The credit model has two lanes and two partitions of one bank each, 3 shared lane credits, a pool of 2 and a queue of 1, with the RTL's registers between the lane and the bank. With one bank per partition each output has one arbiter and one port lane, so two grants to one partition in one cycle are left out. It checks that no update reaches a full pool or queue, that credits are conserved over all destinations, and that one watched update is always in exactly one place. A second run of the same model with one lane idle also checks that everything drains within a derived bound once the lanes stop, since the drain check with both lanes sending does not finish in five minutes, so drain after two lanes collide is not checked. The refill model has one crossbar input with 4 destinations, 7 credits and heads read at will. It checks that an empty head whose partition has a pool entry waits at most 2 cycles for it, that a head read while its partition alone has pool entries is refilled in that cycle, and that a head refilled in one cycle and read in the next is refilled again while no empty head waits. It fails on the turn rule that the review found wrong (see the design review, U3) and on a refill of empty heads alone (U10). The pipeline model has a 3-entry queue, 3 words of 2 cells, increments of 1 and 2 and a ceiling of 3, and checks that every word ends at min(ceiling, sum), that idle is high only when memory is up to date, that an update which skips its read finds its base in the merge register, and that the bank can always drain. None fits at the RTL's sizes (24 credits, 9-entry queues), so all hold fewer entries.
 
 Writing the models settled these points, which the RTL follows:
 

@@ -1,9 +1,10 @@
-// Crossbar input of one lane. Each destination partition has a head,
-// which its crossbar output sees and reads on a grant, and updates whose head is
-// taken wait in a pool that the four destinations share. An update goes straight
-// into its head when that head is free in this cycle, else into the lowest free
-// pool entry, and each cycle the pool refills at most one free head, taking the
-// destinations in turn.
+// Crossbar input of one lane. Each destination partition has a head, which
+// its crossbar output sees and reads on a grant, and updates whose head is
+// taken wait in a pool that the four destinations share. An update goes
+// straight into its head when that head is free in this cycle, else into the
+// lowest free pool entry. Each cycle the pool refills at most one head, chosen
+// from this input's registers alone and loaded if it is empty or read in that
+// cycle, so a head can be refilled in the cycle in which it is read.
 module dbs_xbar_input import dbs_pkg::*; (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -42,12 +43,11 @@ module dbs_xbar_input import dbs_pkg::*; (
   logic [POOL_SIZE-1:0]      first [4];
 
   logic [1:0]                turn;
-  logic [1:0]                candidate;
-  logic                      chosen;
-  logic [1:0]                refill_part;
+  logic [3:0]                ahead [4];
+  logic [3:0]                select;
   logic [POOL_SIZE-1:0]      pick;
   logic [UPD_BITS-1:0]       refill_data;
-  logic                      refill_done;
+  logic [3:0]                refill;
   logic [3:0]                from_lane;
 
   // incoming update
@@ -116,28 +116,37 @@ module dbs_xbar_input import dbs_pkg::*; (
     assign first[part] = lowest(match[part]);
   end
 
-  // refill, round robin from turn
-  // Only a head that is empty at the start of the cycle is refilled, so the
-  // choice and the pool read come from this input's registers alone, and
-  // neither the outputs' grants nor the late lane data reach them. A head read
-  // in this cycle is refilled in the next. A refill whose head the incoming
-  // update takes is dropped for the cycle, and the turn moves on after a
-  // dropped refill too, or a run of updates to one partition would keep every
-  // other head of the lane from its pool.
-  always_comb begin
-    chosen = 1'b0;
-    refill_part = '0;
-    for (int step = 0; step < 4; step++) begin
-      candidate = turn + 2'(step);
-      if (!chosen && !head_valid[candidate] && waiting[candidate]) begin
-        chosen = 1'b1;
-        refill_part = candidate;
+  // refill choice
+  // The choice and the pool read come from this input's registers alone, so
+  // neither the outputs' grants nor the late lane data reach the refilled
+  // registers. Heads that are empty at the start of the cycle come first, then
+  // heads that are occupied now and may be read in this cycle, each group in
+  // turn order. The order is decoded from registers while the pool search
+  // runs, so the choice adds only about two gates to the refill path.
+  for (genvar part = 0; part < 4; part++) begin : g_choice
+    for (genvar other = 0; other < 4; other++) begin : g_order
+      if (other == part) begin : g_self
+        assign ahead[part][other] = 1'b0;
+      end else begin : g_other
+        assign ahead[part][other] = (head_valid[part] && !head_valid[other])
+          || (head_valid[part] == head_valid[other] && 2'(other - turn) < 2'(part - turn));
       end
+    end
+
+    assign select[part] = waiting[part] && (waiting & ahead[part]) == '0;
+  end
+
+  always_comb begin
+    pick = '0;
+    for (int part = 0; part < 4; part++) begin
+      pick = pick | ({POOL_SIZE{select[part]}} & first[part]);
     end
   end
 
-  assign pick = first[refill_part];
-  assign refill_done = chosen && !take[refill_part];
+  // The grant only decides whether the chosen head is refilled. The refill is
+  // dropped for the cycle when that head stays occupied or when the incoming
+  // update takes it.
+  assign refill = select & free & ~take;
 
   always_comb begin
     refill_data = '0;
@@ -165,7 +174,7 @@ module dbs_xbar_input import dbs_pkg::*; (
 
     dbs_clock_gate u_refill_gate (
       .clk(clk),
-      .enable(refill_done && refill_part == 2'(part)),
+      .enable(refill[part]),
       .scan_mode(scan_mode),
       .gated_clk(refill_clk)
     );
@@ -190,16 +199,23 @@ module dbs_xbar_input import dbs_pkg::*; (
       turn <= '0;
     end else begin
       for (int part = 0; part < 4; part++) begin
-        head_valid[part] <= take[part] || (refill_done && refill_part == 2'(part)) || (head_valid[part] && !read[part]);
+        head_valid[part] <= take[part] || refill[part] || (head_valid[part] && !read[part]);
         if (take[part]) begin
           from_lane[part] <= 1'b1;
-        end else if (refill_done && refill_part == 2'(part)) begin
+        end else if (refill[part]) begin
           from_lane[part] <= 1'b0;
         end
       end
-      pool_valid <= (pool_valid & ~({POOL_SIZE{refill_done}} & pick)) | ({POOL_SIZE{to_pool}} & spare);
-      if (chosen) begin
-        turn <= refill_part + 2'd1;
+      pool_valid <= (pool_valid & ~({POOL_SIZE{refill != '0}} & pick)) | ({POOL_SIZE{to_pool}} & spare);
+
+      // The turn stays on a head that was refilled, so a head that its
+      // output reads every cycle keeps its refills while no empty head waits,
+      // and moves past a chosen head that was not. With empty heads first, no
+      // empty head then waits more than two cycles for its refill.
+      for (int part = 0; part < 4; part++) begin
+        if (select[part]) begin
+          turn <= 2'(part + !refill[part]);
+        end
       end
     end
   end
@@ -215,6 +231,13 @@ module dbs_xbar_input import dbs_pkg::*; (
     end
     if (rst_n) begin
       assert ($countones(head_valid) + $countones(pool_valid) <= LANE_UPD_CREDITS);
+    end
+
+    // The choice order has no ties, and an occupied head is refilled only as
+    // it is read.
+    if (rst_n) begin
+      assert ($onehot0(select));
+      assert ((refill & head_valid & ~read) == '0);
     end
   end
 

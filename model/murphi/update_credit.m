@@ -316,6 +316,7 @@ var
   refill_part: part_t;
   candidate_part: part_t;
   refill_done: boolean;
+  empty_waiting: boolean;
 begin
   arrival[0] := first;
   arrival[1] := second;
@@ -496,16 +497,20 @@ begin
     end;
 
     -- refill, round robin from turn
+    empty_waiting := false;
+    for part: part_t do
+      if !s.head[lane][part].valid & waiting[part] then empty_waiting := true; end;
+    end;
     chosen := false;
     refill_part := 0;
     for step: 0..PART_COUNT - 1 do
       candidate_part := (s.turn[lane] + step) % PART_COUNT;
-      if !chosen & !s.head[lane][candidate_part].valid & waiting[candidate_part] then
+      if !chosen & waiting[candidate_part] & (!empty_waiting | !s.head[lane][candidate_part].valid) then
         chosen := true;
         refill_part := candidate_part;
       end;
     end;
-    refill_done := chosen & !take[refill_part];
+    refill_done := chosen & free[refill_part] & !take[refill_part];
     cover "a refill is cancelled by the incoming update" observed & chosen & take[refill_part];
 
     -- empty heads left waiting for their pool entries
@@ -532,7 +537,11 @@ begin
       empty(s.pool[lane][first_entry[refill_part]]);
     end;
     if chosen then
-      s.turn[lane] := (refill_part + 1) % PART_COUNT;
+      if refill_done then
+        s.turn[lane] := refill_part;
+      else
+        s.turn[lane] := (refill_part + 1) % PART_COUNT;
+      end;
     end;
     if to_pool then
       load(s.pool[lane][spare], incoming);

@@ -3,9 +3,9 @@
 const
   PART_COUNT: 4;
 
-  -- 7 credits are the fewest with which a head can be passed over for
-  -- PART_COUNT - 1 cycles, since the pool must hold updates for all the heads
-  -- ahead of it in the turn. The RTL has 24.
+  -- 7 credits are the fewest with which an empty head waits PART_COUNT - 2
+  -- cycles for its pool entry, since the pool must also hold updates for the
+  -- heads ahead of it in the turn. The RTL has 24.
   LANE_CREDITS: 7;
   POOL_SIZE: LANE_CREDITS - 1;
 
@@ -29,6 +29,9 @@ var
 
   -- ghost: cycles each head has stayed free while the pool held its update
   starved: array[part_t] of 0..PART_COUNT;
+
+  -- ghost: the head refilled in the cycle before, PART_COUNT for none
+  refilled_before: 0..PART_COUNT;
 
 function read_bit(reads: read_set_t; part: part_t): boolean;
 begin
@@ -73,6 +76,8 @@ var
   spare: pool_slot_t;
   waiting: array[part_t] of boolean;
   first: array[part_t] of pool_slot_t;
+  empty_waiting: boolean;
+  others_waiting: boolean;
   chosen: boolean;
   refill_part: part_t;
   candidate: part_t;
@@ -114,18 +119,47 @@ begin
     end;
   end;
 
-  -- refill, round robin from turn
+  -- refill choice from the registers, empty heads first, each group from turn
+  empty_waiting := false;
+  for part: part_t do
+    if !head_valid[part] & waiting[part] then empty_waiting := true; end;
+  end;
   chosen := false;
   refill_part := 0;
   for step: 0..PART_COUNT - 1 do
     candidate := (turn + step) % PART_COUNT;
-    if !chosen & !head_valid[candidate] & waiting[candidate] then
+    if !chosen & waiting[candidate] & (!empty_waiting | !head_valid[candidate]) then
       chosen := true;
       refill_part := candidate;
     end;
   end;
-  refill_done := chosen & !take[refill_part];
+
+  -- the grant and the incoming update decide whether it happens
+  refill_done := chosen & free[refill_part] & !take[refill_part];
   cover "a refill is dropped for the incoming update" chosen & take[refill_part];
+  cover "a chosen occupied head is not read" chosen & !free[refill_part];
+  cover "an occupied head is refilled as it is read" refill_done & head_valid[refill_part];
+  cover "a head is refilled in two cycles in a row" refill_done & refilled_before = refill_part;
+
+  -- A read head whose destination alone has pool entries is refilled in the
+  -- same cycle, so a backlog for one partition leaves at one update a cycle.
+  for part: part_t do
+    others_waiting := false;
+    for other: part_t do
+      if other != part & waiting[other] then others_waiting := true; end;
+    end;
+    if head_valid[part] & read_bit(reads, part) & waiting[part] & !others_waiting & !take[part] then
+      assert refill_done & refill_part = part "a read head misses its refill";
+    end;
+  end;
+
+  -- A head refilled in the cycle before keeps the turn while no empty head
+  -- waits, so its output can take a pooled update every cycle.
+  if refilled_before != PART_COUNT & !empty_waiting then
+    if read_bit(reads, refilled_before) & waiting[refilled_before] & !take[refilled_before] then
+      assert refill_done & refill_part = refilled_before "a head that is read in a row loses its refill";
+    end;
+  end;
 
   -- empty heads left waiting for their pool entries
   for part: part_t do
@@ -137,7 +171,7 @@ begin
       starved[part] := 0;
     end;
     cover "an empty head waits a cycle for its pool entry" starved[part] > 0;
-    cover "an empty head waits PART_COUNT - 1 cycles" starved[part] = PART_COUNT - 1;
+    cover "an empty head waits PART_COUNT - 2 cycles" starved[part] = PART_COUNT - 2;
   end;
 
   -- heads, pool and turn
@@ -150,8 +184,13 @@ begin
     pool[first[refill_part]].valid := false;
   end;
   if chosen then
-    turn := (refill_part + 1) % PART_COUNT;
+    if refill_done then
+      turn := refill_part;
+    else
+      turn := (refill_part + 1) % PART_COUNT;
+    end;
   end;
+  refilled_before := refill_done ? refill_part : PART_COUNT;
   if to_pool then
     pool[spare].valid := true;
     pool[spare].part := write_part;
@@ -170,6 +209,7 @@ begin
     pool[slot].valid := false;
   end;
   turn := 0;
+  refilled_before := PART_COUNT;
 end;
 
 ruleset arrival: arrival_t; reads: read_set_t do
@@ -181,11 +221,13 @@ ruleset arrival: arrival_t; reads: read_set_t do
   end;
 end;
 
--- Each cycle in which an empty head is passed over, the turn moves to a
--- destination between it and the head, so the head is refilled within
--- PART_COUNT cycles unless the incoming update takes it first.
-invariant "an empty head gets its pool entry within one turn of the destinations"
-  forall part: part_t do starved[part] < PART_COUNT endforall;
+-- A head starts to wait after a cycle in which it was read and not refilled,
+-- so the choice then fell on another destination, which is occupied in the
+-- next cycle, and at most PART_COUNT - 2 heads are ahead of the waiting one in
+-- the turn. While it waits, each cycle loads the first empty head ahead of it
+-- and the turn stays on that head or passes it.
+invariant "an empty head waits at most PART_COUNT - 2 cycles for its pool entry"
+  forall part: part_t do starved[part] <= PART_COUNT - 2 endforall;
 
 invariant "the pool and the heads hold no more than the credits"
   held() <= LANE_CREDITS;
