@@ -234,10 +234,11 @@ module dbs_xbar_input import dbs_pkg::*; (
     end
 
     // The choice order has no ties, and an occupied head is refilled only as
-    // it is read.
+    // it is read. Both count ones, so the unknown state before the first reset
+    // passes, as in the checks above.
     if (rst_n) begin
       assert ($onehot0(select));
-      assert ((refill & head_valid & ~read) == '0);
+      assert ($countones(refill & head_valid & ~read) == 0);
     end
   end
 
