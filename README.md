@@ -10,7 +10,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 **Release 1.1 (commit 56bed5e) is the signed-off release; the previous release is 1.0 (commit 8fcfa3d).** Its `make signoff`, one call in a clean clone on an empty build folder with nothing pulled, ran 32 steps in 6 h 48 min with none failing, gave SIGNOFF PASS and passed the release bars at all four levels; its record is `runs/release-1.1.rst`.
 
-**The present tree is not signed off.** Its RTL differs from release 1.1 in the path of an update from a lane to its bank (Specification, Data path and Throughput). Each lane holds 24 update credits that its four destination partitions share. Each crossbar input has a head per partition and a 23-entry pool that the partitions share, and the pool refills only heads that are empty at the start of a cycle. Each crossbar output grants one update a cycle for each bank of its partition, into a grid port with a 27-bit lane per bank. The bank queues hold 9 updates. With every bin passing, the RTL gives 3.861 updates per cycle on the workload and 3.187 and 3.346 on scenes A and B, and every car of `make rate-scenes` (67) and `make rate-sweep` (387) reaches 2.5, the lowest being car Q at 2.694 (run rate-3 of the update-rate record). Both update-rate checks pass.
+**The present tree is not signed off.** Its RTL differs from release 1.1 in the path of an update from a lane to its bank (Specification, Data path and Throughput). Each lane holds 24 update credits that its four destination partitions share. Each crossbar input has a head per partition and a 23-entry pool that the partitions share, and the pool can refill a head in the cycle in which its output reads it. Each crossbar output grants one update a cycle for each bank of its partition, into a grid port with a 27-bit lane per bank. The bank queues hold 9 updates. With every bin passing, the RTL gives 3.862 updates per cycle on the workload and 3.219 and 3.315 on scenes A and B, and every car of `make rate-scenes` (68) and `make rate-sweep` (388) reaches 2.5, the lowest being car S at 2.531 (run rate-4 of the update-rate record). Both update-rate checks pass.
 
 The present RTL's partition was laid out and signed off as run lane-rate-8, which ends SIGNOFF OPEN on its mutant bar alone (25 of 30 caught, 85% needed) with every other check passed and every project check of it passed. The accumulator change, built on it by its script (run eco-rate-6), also ends SIGNOFF OPEN on its mutant bar alone, with its outline, pins and frozen cells unchanged (frozen check passed) and every project check of it passed.
 
@@ -46,11 +46,11 @@ Every figure names its run. rate-3 is the present RTL's update-rate run, lane-ra
 | Merge-stage setup slack, partition, slow | at least 1.5 ns | +2.247 ns | lane-rate-8 |
 | Static IR drop | 1.5% per rail at each level | partition 0.054% at 24.5 mW (lane-rate-8); top 0.208% at 145.5 mW (top-rate-8) | lane-rate-8, top-rate-8 |
 | Antenna, stricter deck (own check) | ratio 200 | 0 markers on the partition (lane-rate-8); 0 markers on the top (top-rate-8's fourth round) | lane-rate-8, top-rate-8 |
-| Updates per core cycle, every bin passing | at least 2.5 on every rate scene | workload 3.861, scenes A 3.187 and B 3.346; cars P, Q and R 3.250, 2.694 and 2.746; `make rate-scenes` 0 of 67 below 2.5, `make rate-sweep` 0 of 387, random cars from 2.798 | rate-3 |
+| Updates per core cycle, every bin passing | at least 2.5 on every rate scene | workload 3.862, scenes A 3.219 and B 3.315; cars P, Q, R and S 3.414, 2.800, 2.830 and 2.531; `make rate-scenes` 0 of 68 below 2.5, `make rate-sweep` 0 of 388, random cars from 2.886 | rate-4 |
 | Update latency without contention | 5 core cycles | 4 and 5, longest 5 over 2,615 (workload) and 2,640 (random) updates measured, contention judged per bank | `scripts/update_latency.sh` on the present RTL |
 | Partition cells | 17,000 estimated, 34,000 limit | 22,192 cells from synthesis, 20,802 logic cells | lane-rate-8 |
 | Top cells | 13,000 estimated, 26,000 limit | 25,810 cells from synthesis (190 below the limit) | sign-off's size check on the present RTL |
-| Update queue depth | 4 to 16, planned 8 | 9 (8 in release 1.1) | rate-3 |
+| Update queue depth | 4 to 16, planned 8 | 9 (8 in release 1.1) | rate-4 |
 | RTL line and branch coverage | 90% | partition 99.4% lines, 98.7% branches; top 99.5% lines, 98.9% branches | CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 83.3% and 85.0% (**open**); top 93.3% and 90.0% (passed); survivors in the mutants record | CI |
 
