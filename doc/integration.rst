@@ -5,7 +5,7 @@ Djembe-DBS is delivered as one hard block, ``dbs_top``, an L-shaped macro that w
 
 These notes describe the layout of commit 3232bdf: the partition of run lane-rate-3, the top of run top-rate-2 built on its views, and the accumulator change rebuilt on them (runs eco-rate-1 and top-eco-rate-2), recorded in the update-rate record and the record of the top's clock spread in the runs folder. On that commit every sign-off check passes at all four levels except the partition's mutant bar, 25 caught of 30 against 85%, so both partitions end SIGNOFF OPEN and both tops SIGNOFF OPEN on their ``levels`` check, which needs their partition signed off. Release 1.1 (commit 56bed5e) is the last signed-off release, and its own record in the runs folder describes it.
 
-The present RTL differs from that layout (the Specification, Data path and Throughput). The lane's 24 update credits are shared by the four partitions, each crossbar input has a head per partition that a pool shared by the four refills, each crossbar output has an arbiter for each bank, and the bank queues hold 9 updates. One partition port changes with it. The grid update port has a lane of 27 bits for each bank, ``grid_upd_valid[1:0]`` and ``grid_upd_data[53:0]`` (see the Interface), where the layout of these notes has ``grid_upd_valid`` and ``grid_upd_data[29:0]``, so the present partition's pins and pin order and the top's side of that port differ from the tables below. The partition's outline and the top's ports are the same. The present RTL's partition and its accumulator change are laid out as runs lane-rate-8 and eco-rate-6, and both end SIGNOFF OPEN on the partition's mutant bar alone. Its top and the top on the changed partition are laid out as runs top-rate-8 and top-eco-rate-4, and both end SIGNOFF FAIL, on setup, hold, the port skew of ``sen0_clk`` and the clock edge limit, and on the record check because those runs did not record their figures (the update-rate record). No hand-off views have been written from these runs, so every figure below comes from commit 3232bdf. The open items and their figures are in the project's list of open items.
+The present RTL differs from that layout (the Specification, Data path and Throughput). The lane's 24 update credits are shared by the four partitions, each crossbar input has a head per partition that a pool shared by the four refills, also in the cycle in which the head is read, each crossbar output has an arbiter for each bank, and the bank queues hold 9 updates. One partition port changes with it. The grid update port has a lane of 27 bits for each bank, ``grid_upd_valid[1:0]`` and ``grid_upd_data[53:0]`` (see the Interface), where the layout of these notes has ``grid_upd_valid`` and ``grid_upd_data[29:0]``, so the present partition's pins and pin order and the top's side of that port differ from the tables below. The partition's outline and the top's ports are the same. The present RTL's partition and its accumulator change are laid out as runs lane-rate-9 and eco-rate-7, and both end SIGNOFF OPEN on the partition's mutant bar alone. Its top and the top on the changed partition are laid out as runs top-rate-9 and top-eco-rate-5, and both end SIGNOFF OPEN on their ``levels`` check alone, which needs their partition signed off (the update-rate record). No hand-off views have been written from these runs, so every figure below comes from commit 3232bdf. The open items and their figures are in the project's list of open items.
 
 Figures below come from the sign-off runs and the project's own checks of those runs unless a row names another. Figures that say "hand-off views" were measured on the views that ``make handoff`` wrote from the frozen pair (lane-rate-3 and top-rate-2's repair variant).
 

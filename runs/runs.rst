@@ -727,3 +727,43 @@ One row per flow run that decided something. Slack is at the slow corner for set
      - 0
      - 433,741
      - cbe5767
+   * - lane-rate-9
+     - ``dbs_lane``
+     - lane-rate-8's inputs again on an empty build folder (``make dbs_lane-abstract``); full sign-off run with ``--record``, repeated on the partition GDS that the top's ``make`` call wrote again: SIGNOFF OPEN, 28 checks passed, mutants open (25 of 30); timing, area and layout figures equal to lane-rate-8's, and the bench's activity on the new crossbar input gives 24.33 mW; scan shift, merge slack (+2.247) and stricter antenna deck (0 markers) passed
+     - +0.224 (sign-off)
+     - 0
+     - +0.092 slow, +0.033 fast (sign-off)
+     - 0
+     - 0
+     - 430,443
+     - 50695d7
+   * - eco-rate-7
+     - ``dbs_lane_eco``
+     - eco-rate-6's inputs again on lane-rate-9 (``make dbs_lane_eco-views``); full sign-off run with ``--record`` after the patched sources were copied again with the new crossbar input: SIGNOFF OPEN, 29 checks passed, mutants open (25 of 30); timing, area and layout figures equal to eco-rate-6's; merge slack (+2.263) passed
+     - +0.225 (sign-off)
+     - 0
+     - +0.091 slow, +0.029 fast (sign-off)
+     - 0
+     - 0
+     - 433,741
+     - 50695d7
+   * - top-rate-9
+     - ``dbs_top``
+     - rate-4's RTL on lane-rate-9's views, one ``make dbs_top-repair`` from synthesis: tree stage 48 min (+0.01 on the estimate), global route with no overflow (+0.004 after repair), routed with 0 violations, -0.74 on the routed base, four repair rounds converged; full sign-off run with ``--record``: SIGNOFF OPEN, 29 checks passed, levels open on the partition's mutant bar (a first run also failed DRC, LVS and levels, since the top's ``make`` call had written the partition's GDS again after the partition's sign-off, and four pending rows that nothing failed under); flat timing passed at slow and fast; scan shift, stricter antenna deck and floorplan check passed; clock spread 0.768
+     - +0.112 (sign-off); -0.74 on the routed base
+     - 0
+     - +0.212 slow, +0.069 fast (sign-off)
+     - 0
+     - 0
+     - 803,482
+     - fc6edea (RTL), c15110f (flow)
+   * - top-eco-rate-5
+     - ``dbs_top_eco``
+     - top-rate-9's repair variant on eco-rate-7's views (``make dbs_top_eco``); full sign-off run with ``--record``: SIGNOFF OPEN, 30 checks passed, levels open on the changed partition's mutant bar (a first run failed its RTL check, since the patched sources still held the old crossbar input); frozen check passed; flat timing passed at slow and fast
+     - +0.112 (sign-off)
+     - 0
+     - +0.212 slow, +0.081 fast (sign-off)
+     - 0
+     - 0
+     - -
+     - fc6edea (RTL), c15110f (flow)
